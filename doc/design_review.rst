@@ -1,0 +1,157 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no part in it and who were given
+only the block implementation specification and the plan. They worked concrete cases through it step by step,
+recomputed its budgets, and reported only faults that they could show with a failing case. The plan was then
+changed as listed below. The revised plan was reviewed again under the same rules, and the second table holds
+those cases.
+
+A finding is critical when its case gives a wrong result at the ports or hangs the block, and major when it
+misses a required budget. The tests are testbench runs, selected by ``+test=NAME``, the Murphi pipeline model,
+or checks of the sign-off command.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - R1
+     - Every entry of group 300 is invalid. A descriptor of message 9 took sequence ``s`` at issue, found no
+       path and left without a number. Nothing acknowledges ``s``, so 31 packets later the window is full and
+       the block hangs.
+     - critical
+     - The sequence request is sent at E3, once the forwarded valid bits are known, and only if a candidate is
+       valid. Assembly moved to E7, for a latency of seven cycles.
+     - ``nopath`` (an invalid group, then 40 descriptors of one message), pipeline model
+   * - R2
+     - Message 7 has sequences 0 to 31 in flight. Its acknowledgment is accepted just before ``rst_link_n``
+       falls, and the link reset cleared the FIFO. The next descriptor of message 7 waits for an acknowledgment
+       that never comes.
+     - critical
+     - A link reset alone holds the link readies low and clears nothing already accepted. The FIFOs are
+       cleared only by the core reset.
+     - ``link_reset``
+   * - R3
+     - Lane 0's skid is full, or an accepted cycle holds one route only. Pair (A, B) of message 5 splits, lane
+       1 issues B first, and B takes 20 while A takes 21.
+     - critical
+     - One in-order intake queue hands its two oldest entries to the lanes, the older to lane 0, and both
+       lanes issue together.
+     - ``backpressure``
+   * - R4
+     - An update is taken at ``t`` and a lookup of row 0xFF issues at ``t``. The lane stalled at ``t+1``, so at
+       ``t+2`` its read registers loaded the row that the writer had addressed.
+     - critical
+     - No register after issue stalls. Read registers always load in the cycle after the read, and the pair
+       queue absorbs later waits.
+     - ``writer``
+   * - R5
+     - Two notifications arrive in consecutive link cycles. The writer takes the second about eight core
+       cycles after its handshake, and lookups in between read the old cost. With eight queued the gap is about
+       35 cycles.
+     - major
+     - A notification is accepted at the handshake. Every pending notification, in the FIFO or in the writer,
+       is compared before E3 and forwarded newest first into all twelve candidate slots.
+     - ``visibility``, with an assertion of the rule in every core cycle around each acceptance
+   * - R6
+     - Consecutive packets of one message go on different paths, so an acknowledgment that names one path
+       covers about two packets. The stream then needs 0.95 G acknowledgments a second against its 0.9 G,
+       windows fill and the rate falls to 1.71 decisions per cycle.
+     - major
+     - The 64-bit acknowledgment holds a window run and an independent path credit, each with its own valid
+       bit.
+     - ``workload`` (coalesced runs, per-path credits), ``acks``
+   * - R7
+     - Sequences 10 to 13 of message 4 are in flight on path 2 with 4 KB. A duplicate acknowledgment of 10 and
+       11 returned 2 KB again, so the counter read zero with 2 KB in flight. A duplicate inside the window was
+       not logged.
+     - major
+     - With credits apart from runs, a duplicate run returns no bytes. Run bits outside the window or already
+       clear change nothing and are counted. Credits saturate at zero and count an underflow.
+     - ``acks`` (duplicate, late and beyond-next runs, an oversized credit)
+   * - R8
+     - Packets of message 40 fill both slots every cycle. Both requests hit one bank, which does one
+       read-modify-write a cycle, and the block settles at 1.0 decisions per cycle.
+     - major
+     - A same-message pair takes one read-modify-write (``s`` and ``s+1``), and the bank index folds
+       ``message[5:3]`` into ``message[2:0]`` for strided message numbers.
+     - ``workload`` (single-message and stride-of-eight patterns, each at 1.8 or more)
+   * - R9
+     - Only the Gray pointers and reset synchronizers were bounded. Paths from the link-domain FIFO storage
+       into 128 core flops were timed as synchronous, with edges as close as 1 ps.
+     - major
+     - The storage-to-read paths get ``set_max_delay -ignore_clock_latency`` of one core period with
+       ``set_false_path -hold``, and are qualified by the synchronized write pointer.
+     - sign-off crossings, constrained and exceptions checks, early run in CI
+   * - R10
+     - At full rate the macros draw 82 mW, near 3.7 W/mm2 over the block and 9 W/mm2 over the sequence
+       columns. Scaled from a measured ASAP7 case, the planned feed with one point a bump gives about 6%
+       against 3%.
+     - major (estimate)
+     - Each sequence bank port has its own clock gate, the sequence columns stand about 20 um apart, each bump
+       is modelled over its pad footprint, and the bump pitch that 3% needs is derived in
+       *Trelleborg-ARLB design specification*, section Power grid and static IR drop.
+     - sign-off power and IR checks on the workload activity
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - 1
+     - A config write sets ``valid = 0`` on an entry and a notification for that entry follows while both are
+       pending. Forwarding only the newest match took the notification, which carries no valid bit, and the
+       lookup used the stale valid bit of its read.
+     - critical
+     - Forwarding by field. Each field comes from the newest pending write that sets it.
+     - ``config``
+   * - 2
+     - In-band config writes of path entries were not ordered with the routes around them. A route accepted
+       after a write that disables its path could still choose that path.
+     - critical
+     - A config write waits until older lookups have passed the forwarding stage, and is handed to the table
+       writer, and so is pending, before any younger descriptor issues. Config descriptors are processed
+       alone.
+     - ``config``
+   * - 3
+     - Sequence word forwarding covered only the next cycle, while the write lands later. A read-modify-write
+       of the same message two cycles after another read the old word and gave a number twice.
+     - critical
+     - Forwarding from every earlier read-modify-write whose write the macro read cannot return yet, including
+       a write at the same edge.
+     - pipeline model, ``workload`` (single-message stream with notifications)
+   * - 4
+     - Ordinary bank conflicts of random messages delayed results, each delay stopped issue, and random traffic
+       fell below 1.8 decisions per cycle.
+     - major
+     - A pair queue of ``PAIR_SLOTS`` = 16 with sequence results written by slot. Issue stops only when its
+       credits run out.
+     - ``workload`` (random pattern)
+   * - 5
+     - Acknowledgments took the bank cycles that a single-message stream needs for its pairs.
+     - major
+     - One read-modify-write applies an acknowledgment and then serves the waiting request or pair of the same
+       message.
+     - pipeline model, ``workload`` (single-message pattern)
+   * - 6
+     - The link ports still accepted transfers after the core had entered reset, and the core reset then
+       cleared what they had accepted.
+     - critical
+     - The link readies and ``desc_ready`` come from flops that the reset synchronizers' asynchronous
+       assertion clears at once, so they fall before any core logic is reset.
+     - ``core_reset``

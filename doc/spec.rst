@@ -1,0 +1,601 @@
+Trelleborg-ARLB design specification
+====================================
+
+ARLB is the adaptive-routing path selector of one injection port of an HPC fabric NIC. For each packet
+descriptor from the transmit engine it picks one of six fabric paths by congestion cost, gives the packet the
+next sequence number of its message, and passes the descriptor on to the packet builder. The destination NIC
+restores packet order from these numbers. Payload never enters the block. The NIC carries two copies, one per
+fabric link.
+
+The block is one flat level, ``arlb``, in ASAP7 with RVT and LVT cells only. It has two decision lanes
+(``LANES = 2``, accepted range 1 to 2), twelve ``fakeram_256x64`` path banks, eight ``fakeregfile_128x64``
+sequence banks and about 75,000 placed cells (estimate). We keep it flat because that size fits one sign-off
+level, and because the lanes, the sequence unit and the table writer exchange wide buses each cycle.
+
+The cell count of the first full-size synthesis, and the ``LANES`` value chosen from it, will be entered here
+once that run exists.
+
+Port-level behaviour is specified in *Interface*, and the unit boundaries in *Microarchitecture*. This page
+gives the design behind them and its budgets.
+
+Data flow
+---------
+
+Accepted descriptors enter one in-order intake queue of eight entries, slot 0 ahead of slot 1. Each cycle the
+intake hands its two oldest descriptors to the lanes as a pair, the older to lane 0. A config descriptor always
+goes alone on lane 0. Both lanes issue together and share one stall, so requests reach the sequence unit in
+acceptance order.
+
+Each lane reads its copy of the six path banks, merges the pending table writes into its six candidates, forms
+the cost of each and picks the cheapest valid path. If any candidate is valid, the lane asks the sequence unit,
+which both lanes use, for a number. The pair queue joins each choice with its number and hands the decorated
+descriptors to the output skids.
+
+The link side delivers congestion notifications and acknowledgments. The table writer applies notifications to
+both copies of the tables. The sequence unit applies acknowledgment runs to the windows, and the in-flight
+counters take the path credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Unit
+     - Module
+     - Contents
+   * - Intake
+     - ``arlb_intake``
+     - kind decode, eight-entry in-order queue written and read two a cycle, pair forming, config ordering,
+       registered ``desc_ready``
+   * - Lane (x2)
+     - ``arlb_lane``, ``arlb_forward``
+     - issue, read registers, entry select, forwarding, any-valid, sequence request, cost, argmin and the
+       rotating pointer
+   * - Path banks (x12)
+     - ``arlb_path_ram``
+     - wrapper of ``fakeram_256x64``, one bank per lane and path, instance ``u_bank_l<lane>_p<path>``
+   * - Pair queue
+     - ``arlb_pair_queue``
+     - ``PAIR_SLOTS`` pairs from issue to assembly, sequence results written by slot, two-entry output skid per
+       lane
+   * - Table writer
+     - ``arlb_table_writer``
+     - the only writer of the path banks (init sweep, config writes, notifications, aging sweep) and the
+       pending set
+   * - Sequence unit
+     - ``arlb_seq``
+     - eight bank queues and read-modify-write pipelines, window wait, acknowledgments
+   * - Sequence banks (x8)
+     - ``arlb_seq_ram``
+     - wrapper of ``fakeregfile_128x64`` with a clock gate on each port
+   * - In-flight counters
+     - ``arlb_inflight``
+     - six 24-bit byte counters, one per path, saturating at both ends
+   * - Configuration
+     - ``arlb_config``
+     - registers, statistics counters, read-back, address decode
+   * - Link receive
+     - ``arlb_link_rx``, ``arlb_cdc_fifo``
+     - two crossing FIFOs of eight 64-bit words and the link readies
+   * - Wrappers
+     - ``arlb_clock_gate``, ``arlb_sync``, ``arlb_reset_sync``
+     - ICG cell, two-flop synchronizer, reset synchronizer
+
+The cost formula, the tie rule and the in-flight accounting are given in *Interface*, section Path choice.
+Note that the cost stage reads the registered in-flight counters, so the two or three decisions still ahead of
+it in the lanes are not counted yet. The interface leaves that outcome free.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 16 34 22
+
+   * - Macro
+     - Count
+     - Ports
+     - Word
+     - Address
+   * - ``fakeram_256x64``
+     - 12
+     - one, no write mask
+     - four path entries, entry ``k`` in bits ``[16k+15:16k]``
+     - row ``group[9:2]``, entry ``group[1:0]``
+   * - ``fakeregfile_128x64``
+     - 8
+     - one read, one write
+     - one window: ``next_seq`` ``[15:0]``, ``oldest_seq`` ``[31:16]``, ``outstanding`` ``[63:32]``
+     - bank ``message[2:0] ^ message[5:3]``, row ``message[9:3]``
+
+The fields of a path entry and of a window are defined in *Interface*. Bank ``u_bank_l<l>_p<p>`` holds path
+``p`` of all groups for lane ``l``, and the two lanes hold equal copies.
+
+The banks have no write mask, so each change of an entry is a read-modify-write of its 64-bit word. Contents
+at power-up are unknown. After each core reset an init sweep writes all words while ``desc_ready`` stays low.
+It takes 256 cycles for the path banks, all twelve in parallel, and 128 for the sequence banks.
+
+The testbench uses our models of both macros, written from their LEF pins. They return X for a word that is
+read in the cycle it is written, so that no test can pass on a race.
+
+Lane pipeline
+-------------
+
+Edges are counted from the accepting edge E0. Issue (``I`` in *Microarchitecture*) is E1, one edge after
+acceptance at the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Edge
+     - Register loaded
+     - Work in the cycle before the edge
+   * - E0
+     - intake queue
+     - ``desc_valid`` and ``desc_ready`` high
+   * - E1 (``I``)
+     - lane stage 1, bank address ``group[9:2]`` in six macros
+     - issue decision
+   * - E2
+     - read registers, 64 bits a bank, in the channel beside each macro
+     - macro read
+   * - E3
+     - candidate registers, 16 bits a path, and sequence request registers
+     - entry select by ``group[1:0]``, forwarding from the pending set, any-valid
+   * - E4
+     - cost registers, sequence bank address
+     - weight multiply, in-flight shift, bias, saturation
+   * - E5
+     - choice registers, sequence word
+     - argmin with rotating priority
+   * - E6
+     - pair queue entry, sequence result
+     - window check, number assigned, word written back
+   * - E7
+     - output skid head, driving ``dec_*``
+     - assembly
+
+The decorated descriptor is presented seven cycles after acceptance. The eighth cycle allowed by the block
+implementation specification is left for a bank conflict or a late sequence result.
+
+No register after issue stalls. An issued lookup always completes its read and its read registers load at the
+next edge, because the macro output is lost once the table writer drives its next address. Issue waits, for
+both lanes together, while any of these holds:
+
+- the pair queue has no free credit,
+- the table writer claims the bank port at that edge,
+- the intake has no pair ready, or a config write at its head is waiting for older lookups.
+
+The macro read takes about 240 ps with the derate for a typical-only view (estimate, typical-only SRAM model).
+The read registers stand beside the macros and the candidate registers at the lane's cost logic, so stage E3
+carries each path's 16-bit entry across the lane and also holds the forwarding compare. The argmin may spread
+over E5 and E6 if timing needs it.
+
+The setup and hold slack of each stage after the first full-size placement will be entered here.
+
+The pair queue holds ``PAIR_SLOTS`` = 16 pairs, and its credits count each pair from issue to the output skids.
+An uncontended pair stays six cycles (E1 to E7), so ten slots are left to ride out late sequence results before
+issue stops. Results are written in by slot, so a late result holds back only the assembly of its pair and
+those behind it, while issue and the sequence requests go on.
+
+.. include:: units/lane.rst
+
+Table writer and visibility
+---------------------------
+
+One engine performs all writes of the path banks, so two read-modify-writes never overlap and no update is
+lost. It serves the init sweep, config writes of path entries, congestion notifications and aging sweep steps,
+one at a time. A read-modify-write taken at edge ``t`` reads the row of lane 0's copy at ``t+1`` and writes
+both lanes' copies at ``t+3``. Lookup issue is blocked at those two edges only.
+
+A notification is accepted at the ``lnk_cong`` handshake. It is pending from then until its write has landed
+and each lookup that read its bank before the write has passed E3. The pending set holds the notification
+FIFO's synchronized entries and the entry in the engine, at most nine (``PEND_SLOTS``). A config write of a path
+entry is pending from the edge after the intake hands it over.
+
+In the cycle before E3 each lane compares its group with all pending entries. Each field of each of its six
+candidates comes from the newest pending write to that group and path that sets the field, and otherwise from
+the lookup's read. A config write sets all fields, and a notification sets only cost and age. Forwarding by
+field is needed because a notification must not hide the valid or minimal bit of an older config write.
+
+*Interface*, section Notification and lookup, states the rule at the ports. With ``a`` the link edge that
+accepts a notification and ``c0`` the first core edge after ``a``, a lookup of that entry accepted at
+``c0 + 1`` or later will see it. That meets the required two-cycle rule with one cycle to spare. The core edge
+at which a notification enters the pending set, counted from ``c0`` through the FIFO's pointer synchronizer,
+will be entered here from the link receive and table writer design.
+
+While ``CTRL[0]`` is set, the engine ages one row of four groups, in all six banks of both lanes, every
+``SWEEP_INTERVAL`` cycles (default 256). Each step is one read-modify-write and blocks issue for two cycles
+like a notification. Sweep steps need not be forwarded, because the interface leaves free when a lookup sees a
+sweep step.
+
+Config ordering
+~~~~~~~~~~~~~~~
+
+A config write waits at the head of the intake until no lookup of either lane is between E1 and E4, that is
+until all older lookups have passed the forwarding stage. A write of a path entry is then handed to the table
+writer at the edge at which it issues into lane 0, so it is pending before any younger descriptor issues. A
+register write takes effect at its issue edge. Config descriptors are always processed alone on lane 0.
+
+.. include:: units/writer.rst
+
+Sequence unit
+-------------
+
+Each lane request and each acknowledgment run goes to the queue of its bank. Folding ``message[5:3]`` into
+``message[2:0]`` spreads message numbers with a stride of eight over all banks. Each bank performs one
+read-modify-write per cycle.
+
+- A request taken at E4 reads its word at that edge if its bank queue is empty. The word is registered at E5,
+  and the result (window check, numbers assigned, word written back) is registered at E6.
+- The two requests of a same-message pair share one read-modify-write, which assigns ``s`` and ``s+1``. If the
+  window has room for one number only, lane 0 takes it and lane 1 waits.
+- Two requests of one pair in the same bank for different messages go in consecutive cycles.
+- An acknowledgment is served ahead of lane requests, so it cannot wait behind a blocked request. One
+  read-modify-write applies an acknowledgment and then serves the waiting request or pair of the same message.
+- A read-modify-write takes its word from forwarding instead of the macro when an earlier one on the same row
+  has a write that the macro read cannot return yet, including a write at the same edge.
+
+Requests enter the bank queues in acceptance order, lane 0 first, so the numbers of a message follow the
+acceptance order of its descriptors. Each bank queue holds all requests that can be outstanding, which the pair
+queue's credits bound at ``2 * PAIR_SLOTS``, so requests are taken without back-pressure. A request whose
+window is full stays at the head of its queue until an acknowledgment frees space, and the pair queue holds its
+pair and the pairs behind it. Each wait is on an older request or on the acknowledgment of a packet that has
+already left, so the unit cannot deadlock.
+
+An acknowledgment carries a window run and a path credit, each with a valid bit, so that a coalesced
+acknowledgment can return bytes to several paths. Runs go to the sequence unit, credits to the in-flight
+counters. The rules for numbers outside the window and for oversized credits are given in *Interface*.
+
+Two Murphi models check the sequence protocol, written before its RTL. One covers the window protocol at
+message level, where a message that a state does not expect is an error. The other follows the bank pipeline
+cycle by cycle with its queues, its forwarding and the combined read-modify-writes. Both run at two messages
+and two banks, and check that no number is given twice, that no cleared bit returns, that numbers follow request
+order, and that a waiting request is served once acknowledgments come. They run with ``make model``, outside CI.
+
+.. include:: units/seq.rst
+
+Throughput and latency
+----------------------
+
+In the workload only the table writer takes issue cycles from the lanes, two for each read-modify-write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 18 18
+
+   * - Loss
+     - Rate
+     - Issue cycles
+     - Share
+   * - Congestion notification
+     - one every 32 cycles
+     - 2
+     - 6.25%
+   * - Aging sweep step
+     - one every 256 cycles
+     - 2
+     - 0.78%
+   * - Total
+     -
+     -
+     - 7.03%
+
+That leaves 0.93 decisions per cycle per lane and 1.86 for both, against the required 1.8. Config writes of
+path entries also cost two issue cycles each, and the workload sends none.
+
+Bank conflicts cost no issue cycles while the pair queue has credits. A single-message stream keeps one bank
+busy on 93% of the cycles, and its acknowledgments ride on the same read-modify-writes or take the cycles
+without issue. Stride-of-eight messages spread over all banks.
+
+The uncontended latency is seven cycles (E0 to E7) against the required eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Figure
+     - Budget
+     - Goal
+     - Run
+   * - ``decisions_per_cycle``
+     - 1.86
+     - at least 1.8
+     - ``workload``, lowest of three patterns
+   * - ``latency_cycles``
+     - 7
+     - at most 8
+     - ``latency``
+
+The workload run offers two route descriptors every cycle, sends one notification every 32 core cycles,
+returns coalesced runs and per-path credits so that windows stay open, and holds ``dec_ready`` high. It covers
+random messages, a single-message stream and a stride of eight, and reports the lowest of the three.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 12 18 32
+
+   * - Clock
+     - Functional
+     - Shift
+     - Uncertainty (setup, hold)
+     - Domain
+   * - ``clk_core``
+     - 0.952 ns (1.05 GHz at SS, 0.63 V, 100 C)
+     - 10 ns
+     - 30 ps, 8 ps
+     - everything but the FIFO write sides
+   * - ``clk_link``
+     - 1.111 ns (900 MHz), asynchronous
+     - 10 ns
+     - 35 ps, 8 ps
+     - FIFO write sides and link readies
+
+The modes are ``func`` and ``shift``, and the SDC names each clock after its port in both. The crossings are
+the Gray pointers of the two FIFOs, their storage words as read by the core, and the reset synchronizers. Each
+crossing has ``set_max_delay -ignore_clock_latency`` of one core period (0.952 ns) and ``set_false_path
+-hold``. The storage words are read only once the synchronized write pointer covers them.
+
+Both resets are asynchronous active-low inputs. Each goes through ``arlb_reset_sync``, which asserts at once and
+releases after two edges, into a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+The ready outputs come from flops that the synchronizers' asynchronous assertion clears at once, so they fall
+before any logic behind them is reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Reset
+     - Clears
+     - Minimum length
+   * - ``rst_core_n``
+     - the core, and both sides of the FIFOs through a copy synchronized to ``clk_link``
+     - 4 ``clk_core`` and 4 ``clk_link`` cycles
+   * - ``rst_link_n``
+     - link-side control only, holding the link readies low and keeping everything accepted
+     - 4 ``clk_link`` cycles
+
+The minimum lengths follow from the synchronizer depths. A domain is cleared at the first edge of its clock
+after the reset reaches it, which takes up to one cycle. State that crosses to the other domain passes a
+two-flop synchronizer, which takes two edges and a third when its first flop resolves late. The reset must
+still hold the receiving side when the cleared state arrives, which gives one edge plus three, or four cycles.
+The core reset clears state in both domains and so needs four cycles of each clock. The link reset clears only
+the link-side readies and the link's view of the core's reset state, and needs four link cycles. Both clocks
+must run during a reset.
+
+Scan uses muxed scan flops in 16 balanced core chains and one link chain, each chain inside one clock domain.
+``scan_en`` drives the test enable of all clock gates, so gated registers shift. The scan ports stand in the
+RTL with ``scan_out`` tied low, and the chains are stitched in the layout.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 10 12 18
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Budget
+   * - Descriptors in
+     - ``desc_valid[1:0]``, ``desc_ready``, ``desc_data[255:0]``
+     - west
+     - ``clk_core``
+     - 400 ps
+   * - Decorated out
+     - ``dec_valid[1:0]``, ``dec_ready[1:0]``, ``dec_data[319:0]``
+     - east
+     - ``clk_core``
+     - 420 ps
+   * - Congestion
+     - ``lnk_cong_valid``, ``lnk_cong_ready``, ``lnk_cong_data[63:0]``
+     - north
+     - ``clk_link``
+     - 560 ps
+   * - Acknowledgments
+     - ``lnk_ack_valid``, ``lnk_ack_ready``, ``lnk_ack_data[63:0]``
+     - north
+     - ``clk_link``
+     - 560 ps
+   * - Clock and reset
+     - ``clk_core``, ``rst_core_n`` (west, middle), ``clk_link``, ``rst_link_n`` (north)
+     -
+     -
+     - asynchronous resets
+   * - Scan
+     - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - south
+     - both
+     - 4 ns in shift
+
+Each budget applies to inputs and outputs alike and counts from the mean clock arrival at the registers,
+because the chip balances this block and its neighbours to one latency. Inputs are driven by
+``BUFx2_ASAP7_75t_R``. Outputs drive 4 fF, and 10 fF across the north channel. Each input lands on a register
+at its edge and each output leaves from one, with one buffer at the port. The time left inside the block is
+the period less the budget and the setup uncertainty: 522 ps for descriptors, 502 ps for decorated outputs and
+516 ps for the link streams.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as it is tall, sized for 62% utilization at the start of placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - 12 ``fakeram_256x64``, 16.72 x 42.0 um
+     - 8,427 um2
+   * - 8 ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 2,247 um2
+   * - Standard cells, about 75,000 (estimate)
+     - 7,500 um2
+   * - Total
+     - 18,174 um2
+   * - Core at 62%
+     - 29,313 um2
+   * - Core at 1.3:1, rounded
+     - 195 x 150 um (29,250 um2, 62.1%)
+
+The real cell area comes from the first synthesis, and the outline is fixed at RTL freeze.
+
+- Lane 0's six path banks lie along the south edge and lane 1's along the north edge, below a 12 um strip that
+  holds the link FIFOs and the table writer. Each row is three facing pairs, one macro of each pair mirrored
+  so that its pins face its partner's, with a 10 to 12 um channel for the read registers, write data drivers
+  and hold buffers. A row is 6 x 16.72 + 3 x 11 = 133 um wide.
+- Two rows and the strip take 2 x 42 + 12 = 96 um of the height. The remaining 54 um holds each lane's cost
+  and argmin logic in the band between its row and the middle of the die, centred on the row, so that no read
+  register is more than about 100 um of wire from it.
+- The eight sequence banks stand as two columns of four east of the path rows, their pins facing across a
+  channel of about 20 um that holds the sequence unit next to both lanes' assembly stage. The columns take
+  2 x 8.36 + 20 = 36.7 um of width and 4 x 33.6 = 134.4 um of height. The channel also spreads the banks'
+  power.
+- The intake lies in a west strip and the output registers in an east strip, next to their pins. The two
+  strips share the 195 - 133 - 37 = 25 um of width that is left.
+- Macros are placed on the manufacturing grid flush with the core edge, so that no short row without taps is
+  left beside them. Each channel has a soft blockage against unrelated logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 12 12
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length
+     - Per pin
+   * - West
+     - ``desc_*``, ``clk_core``, ``rst_core_n``
+     - 261
+     - 150 um
+     - 0.57 um
+   * - East
+     - ``dec_*``
+     - 324
+     - 150 um
+     - 0.46 um
+   * - North
+     - ``lnk_*``, ``clk_link``, ``rst_link_n``
+     - 134
+     - 195 um
+     - 1.46 um
+   * - South
+     - ``scan_*``
+     - 35
+     - 195 um
+     - 5.6 um
+
+The east edge is the densest, with about ten 48 nm M4 tracks a pin.
+
+Clock tree
+----------
+
+- The core tree is built from LVT buffers with its wires estimated on M5 and M6. Insertion must be at most
+  380 ps at SS and skew at most 60 ps, measured by our script at each flop and reported separately at the
+  macros.
+- The macro clock pins are detached before tree synthesis and hung on the register tree afterwards. Any early
+  tap that they get for hold must stay inside the 60 ps window.
+
+Power grid and static IR drop
+-----------------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps over the cells, M5 straps across each macro's M4 supply pins,
+and an M8 and M9 mesh. M8 and M9 carry supplies only. The block is fed at the chip's bump sites on M9, and each
+bump is modelled over its pad footprint in the sign-off configuration. The static drop on each rail must be at
+most 3%.
+
+By their Liberty at full rate a ``fakeram_256x64`` draws about 2.95 mW and a ``fakeregfile_128x64`` about
+5.8 mW (two clock pins). Each SRAM counts at no less than 3 mW at full read rate, and the sign-off
+configuration adds the difference where the workload gives less. Each sequence bank port has a clock gate, so a
+bank draws its full 5.8 mW only when it performs a read-modify-write every cycle.
+
+We scale the drop from one measured ASAP7 case in the sign-off command's notes on closing a design (section
+asap7). A mesh up to M9 at 1.6 W/mm2, fed by bumps 50 um apart on each rail and modelled over 16 um pads,
+dropped 1.3%, and a block inside it added 0.2%. We scale the 1.3% with power density and with the square of
+the bump pitch, and the 0.2% with power density alone. Solving for 3% gives the pitch in the table. The
+standard cells and clock tree are taken at 25 mW until the first workload power run replaces that figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 14 14 18
+
+   * - Case
+     - Power
+     - Area
+     - Density
+     - Pitch for 3%
+   * - Block, all SRAMs at full rate (bound)
+     - 107 mW
+     - 29,250 um2
+     - 3.7 W/mm2
+     - 46 um
+   * - Sequence columns, all banks at full rate
+     - 46.4 mW
+     - 4,935 um2
+     - 9.4 W/mm2
+     - 24 um
+   * - Sequence columns, highest reachable load
+     - 31.6 mW
+     - 4,935 um2
+     - 6.4 W/mm2
+     - 32 um
+
+The column figures treat the density as if it covered the whole mesh, which errs high because the columns are
+about one bump pitch wide. The eight sequence banks cannot all run at full rate. The lanes make at most two
+requests a cycle and the link delivers at most one acknowledgment a link cycle (0.86 a core cycle), so at most
+two banks run at full rate and a third at 86%, while the other five count at 3 mW.
+
+We therefore ask for bump sites at a pitch of at most 32 um on each rail over the block. This figure is an
+estimate. It rests on the typical-only SRAM Liberty, on a mesh like the measured one, and on the cell power
+above, and the sign-off power and IR checks on the workload activity replace it.
+
+Threshold voltage
+-----------------
+
+- The technology setup script builds the Liberty sets, LEF list and dont-use list from the RVT and LVT libraries
+  only, so no SLVT cell can be chosen by synthesis, repair, tree synthesis or ECO.
+- Flops and non-critical logic are RVT. The clock tree and the critical stages (forwarding, cost and argmin)
+  may use LVT.
+- At least 30% of standard cells must be RVT for the NIC's idle leakage budget. A scripted step after routing
+  swaps LVT cells that have slack to RVT until at least 35% are RVT. Fill, tap and decap cells are not counted.
+
+Verification and sign-off
+-------------------------
+
+The testbench and the reference model are written from *Interface* alone. The testbench runs and what each
+covers are listed in the testbench notes at the end of this page.
+
+The sign-off command, configured in ``signoff/arlb.toml`` with the locked ``signoff/arlb.limits.toml``, signs
+off function, equivalence, crossings, timing in both modes at the slow and fast corners, layout, power, IR drop,
+DRC and LVS. The project measures the rest with scripts of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Figure
+     - Limit
+   * - Utilization at the start of placement
+     - 62%, with the outline fixed at RTL freeze
+   * - Core clock insertion delay
+     - at most 380 ps at SS at each flop, macros reported separately
+   * - Core clock skew
+     - at most 60 ps
+   * - RVT share of standard cells
+     - at least 30% (35% aimed at)
+   * - SLVT cells
+     - none in the final netlist or the GDS
+   * - Scan shift
+     - a pattern shifts through each of the 17 chains in a flat simulation of the final netlist
+   * - Four-state simulation
+     - no control output (``desc_ready``, ``dec_valid``, ``lnk_cong_ready``, ``lnk_ack_ready``) is unknown
+       after reset
+
+.. include:: units/bench.rst
