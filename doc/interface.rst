@@ -417,8 +417,9 @@ Notification and lookup
     Let ``a`` be the ``clk_link`` edge that accepts a notification for group ``g`` and path ``p``, and ``c0`` the
     first ``clk_core`` rising edge after ``a``. Every route descriptor and config read of that entry accepted at
     ``c0 + 1`` or later sees the notification's cost and age, unless a later write to the entry replaces them.
-    A descriptor that left before ``a`` did not see it. Between the two the outcome is free. This meets the
-    two-cycle visibility rule of the specification with one cycle to spare.
+    A descriptor that left before ``a`` did not see it. Between the two the outcome is free. Because ``c0`` is
+    at most one cycle after ``a``, every descriptor accepted two cycles or more after ``a`` sees it, which is
+    the specification's visibility rule. The rule holds with a synchronizer that resolves a cycle late.
 
 Several writes to one entry
     Notifications, config writes and sweep steps on one entry take effect in one order, which is the order in
