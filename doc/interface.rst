@@ -138,7 +138,8 @@ Each slot holds one 128-bit descriptor. Its kind decides the layout of the rest.
      - passed through
      - passed through
 
-Kind 3 is reserved. A reserved descriptor changes nothing and leaves with status 4.
+Kind 3 is reserved. A reserved descriptor is paired like a route descriptor, changes nothing and leaves with
+status 4.
 
 Decorated descriptor
 --------------------
@@ -151,7 +152,7 @@ Every accepted descriptor leaves exactly once, as a 160-bit decorated descriptor
    * - Bits
      - Content
    * - ``[127:0]``
-     - the descriptor as accepted; for a config read with status 3, bits ``[63:32]`` hold the read data
+     - the descriptor as accepted; for a config read, bits ``[63:32]`` hold the read data (zero with status 5)
    * - ``[130:128]``
      - status (table below)
    * - ``[134:132]``
@@ -365,7 +366,7 @@ writes.
      - ``STAT_ACK_RUNS``
      - ro
      - 0
-     - acknowledgment runs applied
+     - acknowledgment runs taken, including those also counted in ``STAT_ACK_ERRORS``
    * - ``0x00025``
      - ``STAT_ACK_ERRORS``
      - ro

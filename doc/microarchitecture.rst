@@ -17,7 +17,8 @@ at the earliest, so the interface's edge numbers are ``E1 = I``.
      - Register loaded
      - Work in the cycle before it
    * - ``I`` (E1)
-     - lane stage 1; the six path banks of the lane capture row ``group[9:2]``
+     - lane stage 1; the six path banks of the lane capture row ``group[9:2]``; the pair queue slot takes both
+       descriptors and, for a register read, the read data
      - issue decision
    * - ``I+1`` (E2)
      - read registers, 64 bits a bank
@@ -27,16 +28,16 @@ at the earliest, so the interface's edge numbers are ``E1 = I``.
      - entry select by ``group[1:0]``, forwarding from the pending set, any-valid
    * - ``I+3`` (E4)
      - cost registers
-     - weight multiply, in-flight shift, bias, saturation
+     - weight multiply, in-flight term, bias, saturation
    * - ``I+4`` (E5)
-     - choice registers
-     - argmin with rotating priority (may take E5 and E6 if timing needs it)
+     - pairwise cost compares
+     - the fifteen compares of the six costs
    * - ``I+5`` (E6)
-     - pair queue entry
-     - join with the sequence result
+     - pair queue slot: status, path, and a path-entry read's data
+     - rotating-priority winner from the compares and the pointer
    * - ``I+6`` (E7)
      - output skid head, which drives ``dec_*``
-     - assembly
+     - assembly with the sequence result, bypassed when it arrives in this cycle
 
 No register after issue ever stalls. Issue happens only when every condition below holds, for both lanes at
 once:
@@ -93,16 +94,19 @@ Units and their boundaries
     init sweeps are done). It forms pairs: up to two route descriptors, or one config descriptor alone on lane
     0.
 
-    A config write waits at the head until no lookup is between ``I`` and ``I+3`` in either lane. A write of a
-    path entry is then handed to the table writer (``cfg_entry_*``) and issued into lane 0 at the same edge. A
-    register write goes to ``arlb_config`` at its issue edge. Younger descriptors issue after it in the usual
-    way.
+    A config write waits at the head until no pair was issued at either of the two previous edges, so that
+    every older lookup is past its forwarding stage and its cost stage reads the registers before the write.
+    A write of a path entry is then handed to the table writer (``cfg_entry_*``) and issued into lane 0 at
+    the same edge. A register write goes to ``arlb_config`` at its issue edge. Younger descriptors issue after
+    it in the usual way. The intake offers a config write only while ``writer_claim`` is low, so the writer
+    never takes an operation at its own write edge and runs one read-modify-write every four cycles.
 
 ``arlb_lane``
-    Stages ``I`` to ``I+4`` of one lane: lookup, read registers, entry select, forwarding (an ``arlb_forward``),
-    any-valid, sequence request, cost, argmin and the rotating pointer. It also carries config descriptors:
-    a read of a path entry takes path ``p``'s merged candidate at ``I+2``; a read of a register takes
-    ``arlb_config``'s read data at issue.
+    Stages ``I`` to ``I+5`` of one lane: lookup, read registers, entry select, forwarding (an ``arlb_forward``),
+    any-valid, sequence request, cost, the argmin in two stages and the rotating pointer. It sees only bits
+    ``[39:0]`` of its descriptor, since the pair queue keeps the whole descriptor from issue. A read of a path
+    entry takes path ``p``'s merged candidate at ``I+2`` and passes it to the pair queue at ``I+5``. A read of
+    a register is taken from ``arlb_config`` into the pair queue at issue.
 
 ``arlb_pair_queue``
     ``PAIR_SLOTS`` pair entries from issue to assembly, with the sequence results written in by slot, and a
@@ -124,8 +128,11 @@ Units and their boundaries
     Wrapper of ``fakeregfile_128x64`` with a clock gate on each port, enabled only for an access.
 
 ``arlb_inflight``
-    Six 24-bit counters. Adds come from the lanes' status-0 decisions (path, length), credits from each
-    popped acknowledgment with ``credit_valid``. Output: the registered counters, and ``stat_underflow``.
+    Six 24-bit counters. Adds come from the lanes' status-0 decisions (path, length) at ``I+6``, credits from
+    each popped acknowledgment with ``credit_valid``, registered once before the adder. Outputs: the counters,
+    the registered cost term ``min(4095, INFLIGHT[p] >> INFLIGHT_SHIFT)`` that the lanes read at ``I+3``, and
+    ``stat_credit_underflow`` and ``stat_credit_dropped`` (a credit for path 6 or 7, counted in
+    ``STAT_ACK_ERRORS``). Decisions issued one to three cycles earlier are not yet in the term.
 
 ``arlb_config``
     Registers and statistics counters, the register read mux, and the address decode that gives status 5.

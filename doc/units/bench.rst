@@ -1,0 +1,227 @@
+Testbench
+=========
+
+The testbench drives ``arlb`` at its ports only and checks every output against a transaction-level
+reference model. Both are written from the interface page. The bench does not look inside the design,
+uses no DPI and writes no files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/arlb_tb.sv``
+     - top module ``arlb_tb``: clocks, resets, drivers, monitors, scoreboard and the runs
+   * - ``tb/arlb_ref.sv``
+     - package ``arlb_ref``: the reference model (path tables, windows, in-flight counters, registers,
+       statistics) and its own random generator
+   * - ``tb/bench.f``
+     - the bench files, for both simulators
+   * - ``tb/runs.txt``
+     - the plusargs of each run
+   * - ``tb/run_bench.sh``
+     - builds the bench in Verilator under ``build/tb/`` and runs every entry of ``tb/runs.txt``
+
+Drivers and sampling
+--------------------
+
+``clk_core`` takes its period from ``+period_ns`` and ``clk_link`` runs at 1.111 ns. The link clock starts
+50 to 1,050 ps after the core clock, chosen by the seed. With a seed other than 1 its period also moves by
+up to 5 ps, so the two clocks drift through every phase.
+
+Outputs are sampled 20 ps before each rising edge and inputs change 100 ps after it, so no sample races an
+edge in RTL or in a netlist without delays. Every descriptor carries a unique 32-bit id in bits
+``[127:96]``, and the scoreboard finds each output by that id. Outputs are checked in acceptance order, so
+that a descriptor on one lane waits in the scoreboard until every older one on the other lane has left.
+
+Resets change only where no edge of either clock follows within 120 ps. The interface leaves a transfer
+less than 100 ps after a reset falls outside its rules, and the bench avoids that case instead of judging
+it. The minimum lengths are taken from the interface: ``rst_core_n`` for the longer of four core and four
+link cycles (4.45 ns), ``rst_link_n`` for four link cycles (4.45 ns).
+
+What is checked
+---------------
+
+For every output:
+
+- the descriptor was accepted and leaves exactly once, on lane 0 if it is a config descriptor;
+- each lane delivers in acceptance order, and a waiting output holds its valid and data;
+- bits ``[127:0]`` are as accepted (read data replaces ``[63:32]`` for status 3), and bits 131, 135 and
+  ``[159:152]`` are zero;
+- status, path and sequence number as the model gives them, and zero path and sequence for any status
+  other than 0;
+- no routed descriptor leaves with a number that its window could not hold, counting only the
+  acknowledgments accepted before it left;
+- register, statistic and entry read data.
+
+At the ports, in every cycle:
+
+- ``desc_ready`` and both link readies fall within 1 ps of their reset, and stay low while it is asserted;
+- ``dec_valid`` is low from the first core edge of a core reset;
+- ``desc_ready`` rises within 300 cycles of a core release;
+- the link readies rise within four link cycles of a link release, and within twelve of a core release;
+- no control output (``desc_ready``, ``dec_valid``, ``lnk_cong_ready``, ``lnk_ack_ready``) and no bit of
+  a valid ``dec_data`` is unknown once reset has acted.
+
+A run also fails when no descriptor leaves for 4,000 cycles while one is outstanding, and when it exceeds
+60,000 cycles.
+
+Outcomes that the interface leaves free
+---------------------------------------
+
+Where the interface makes an outcome exact, the model checks it exactly. Where it leaves the outcome
+free, the model keeps every allowed value and checks that the output is one of them.
+
+- Path choice is checked against an interval of cost for each candidate. A candidate that can be valid
+  and whose lowest cost is not beaten by another's highest cost is allowed. With every interval reduced
+  to one value this is the exact argmin with the lane's rotating pointer.
+- A notification accepted at link edge ``a`` must be seen by a lookup accepted at ``c0 + 1`` or later,
+  may be seen by one that left after ``a``, and is never seen by one that left before ``a``. This is the
+  rule of "Notification and lookup", checked for every route and entry read.
+- Each pointer follows the status-0 outputs of its own lane.
+- Sweep steps are counted from the elapsed time. A row gets one step per ``256 * max(16, SWEEP_INTERVAL)``
+  cycles while ``CTRL[0]`` is 1, with an unknown phase.
+
+The margins below bound "within a few cycles". Runs that need exact choices set ``INFLIGHT_SHIFT`` to 31,
+which makes the in-flight term zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Value
+     - Applies to
+   * - uncounted decisions
+     - 8 older descriptors
+     - ``INFLIGHT[p]`` used by a cost or returned by a read
+   * - acknowledgment applied
+     - 40 cycles after ``c0``
+     - credits in the counters, runs and errors in the statistics
+   * - notification written
+     - 100 cycles
+     - ``STAT_CONG_APPLIED``, ``STAT_CONG_DROPPED``, and the order between a notification and a config
+       write to one entry
+   * - config write applied
+     - between its acceptance and its output
+     - the order between a config write and a notification to one entry
+   * - descriptor statistics
+     - 8 cycles after the output
+     - ``STAT_ROUTED``, ``STAT_NOPATH``, ``STAT_CONFIG_ERRORS``
+   * - sweep step
+     - 64 cycles late
+     - ages and stale costs
+   * - init sweep
+     - 400 cycles after the core release
+     - start of the aging count
+
+Readings of the interface
+-------------------------
+
+The interface does not settle the points below, and the bench reads them as follows.
+
+- ``desc_valid = 2'b10`` (slot 1 alone) is a legal transfer. The ``backpressure`` and ``random`` runs
+  use it.
+- For a config read with status 5, bits ``[63:32]`` may be zero or as accepted. The bench sends such
+  reads with those bits zero, so either reading passes.
+- ``STAT_ACK_RUNS`` may or may not count a run that also counts in ``STAT_ACK_ERRORS``.
+- An acknowledgment word with an erroneous run and a credit for path 6 or 7 counts twice in
+  ``STAT_ACK_ERRORS``.
+- The link readies may stay low after a link release while the crossing queue is full. The bench then
+  allows 40 link cycles.
+- A pair's two outputs are formed together, so when the younger waits for its window the older may wait
+  with it.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+     - Review finding
+   * - ``workload``
+     - two route descriptors a cycle, a notification every 32 cycles, coalesced runs and per-path
+       credits, ``dec_ready`` high, default sweep. Random messages, one message, and a stride of eight,
+       1,500 cycles each after 300 of warm-up. Prints ``FIGURE decisions_per_cycle`` (the lowest of the
+       three), then reads every counter.
+     - R6, R8
+   * - ``latency``
+     - single descriptors and pairs into an empty block with the sweep off. Each must be presented seven
+       cycles after acceptance. Prints ``FIGURE latency_cycles``.
+     -
+   * - ``regmap``
+     - reset values of every register and of table entries, read and write with masks, writes to
+       read-only and undefined addresses (status 5), reserved kind (status 4), ``STAT_CONFIG_ERRORS``.
+       Two writes disabling paths 0 and 1 in one transfer followed by a route. A route in slot 0 that must
+       not see a write in slot 1, and the same for a ``BIAS`` write.
+     - R3
+   * - ``visibility``
+     - same-group routes in every cycle around notifications, bursts in consecutive link cycles, with and
+       without back-pressure, then entry reads against notifications. A config write of ``valid = 0``
+       followed by a notification (valid from the write, cost and age from the notification).
+       Notifications taken during the init sweep after a core reset.
+     - R5
+   * - ``window``
+     - a group with every entry invalid and 40 descriptors of one message (status 1, no number, no stall).
+       Same-message pairs. A full window released by an acknowledgment, with younger descriptors held
+       behind it. Duplicate, late, beyond-next and already-clear runs, an oversized credit, credits for
+       paths 6 and 7, and an empty acknowledgment.
+     - R1, R7
+   * - ``link_reset``
+     - ``rst_link_n`` asserted in each of six link cycles after an acknowledgment that releases a full
+       window, and after a notification, then at random points of the traffic. Every accepted transfer
+       must be applied.
+     - R2
+   * - ``core_reset``
+     - each reset alone in mid-traffic, both together and overlapping, at the minimum lengths, with held
+       transfers taken in the first cycle after each reset. ``rst_core_n`` asserted in each of six link
+       cycles after a notification and an acknowledgment, which must then leave no trace.
+     - R2
+   * - ``backpressure`` (seeds 1 and 2)
+     - random back-pressure on lane 0 (seed 1) or lane 1 (seed 2) with stalls of up to 40 cycles,
+       random slot use, routes mixed with register and entry writes and reads. Order per message and per
+       lane.
+     - R3
+   * - ``sweep``
+     - notifications every few cycles and a sweep step every 16 cycles, with routes and entry reads of
+       other rows of the same banks. Then aging with ``SWEEP_INTERVAL = 5`` (acts as 16) and a stale age
+       of 3, read back four times, about 4,200 cycles apart.
+     - R4
+   * - ``inflight``
+     - coalesced runs and credits with in-flight reads every 50 cycles, then a group with path 3 as its
+       only valid path, so that two decisions and a credit meet on one counter.
+     - R6
+   * - ``random`` (seed 3)
+     - everything at once with back-pressure on both lanes, notifications for paths 6 and 7, erroneous
+       runs, a fast sweep and a link reset.
+     - R3, R4, R7
+
+``xcheck`` is not part of the run list. It is a short run with traffic and both resets, which
+``tb/run_bench.sh --four-state`` runs in the four-state simulator together with ``latency``.
+
+What is not checked
+-------------------
+
+- Which lane a route descriptor leaves on, and that neither lane runs more than two outputs ahead of the
+  other.
+- The exact cycle in which a decision enters ``INFLIGHT``, a credit or run is applied, or a sweep step is
+  seen, beyond the margins above.
+- The order between a notification and a config write to the same entry when they are accepted within
+  the margins above.
+- ``INFLIGHT`` saturation at ``2^24 - 1`` and statistics wrap-around, which no short run reaches.
+- ``STAT_CREDIT_UNDERFLOW`` while decisions and credits race on a counter near zero. Underflow is made
+  only in quiet conditions.
+- Sequence numbers past ``2^16``. The longest stream uses about 3,600 numbers of one message.
+- A stale age of 0 or 63, and changes to ``AGING`` while entries are aging.
+- ``scan_en`` high and ``scan_out``, which belong to the scan shift simulation.
+- ``desc_ready`` staying low while the queues are full. Only its effect on acceptance is seen.
+
+Running
+-------
+
+``tb/run_bench.sh`` builds the bench with the RTL (``rtl/arlb_pkg.sv``, the other ``rtl/*.sv`` and
+``tb/models/*.sv``), runs each entry of ``tb/runs.txt`` with ``+period_ns=0.952``, and prints one line per
+run and a final count. It exits non-zero on any failure. Names of runs given as arguments select a subset,
+``--four-state`` adds the four-state runs, and ``ARLB_RTL_F`` names another file list for the design.
+The simulator command itself is in ``tools/``.

@@ -1,0 +1,2 @@
+tb/arlb_ref.sv
+tb/arlb_tb.sv
