@@ -1,0 +1,3 @@
+#!/bin/sh
+set -eu
+exec poppy sim --top arlb_tb "$@"

@@ -1,0 +1,11 @@
+SYNTH   := gatesyn
+PNR     := laypnr
+SIM     := poppy
+EQUIV   := eqcheck
+THREADS ?= 8
+
+# Synthesis: tools/synth.tcl TECH_TCL SDC OUT_DIR TOP FILES...
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Place and route: one Tcl script a stage, from the repository root
+PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
