@@ -1,0 +1,62 @@
+# DESIGN
+set design arlb
+set flow_dir build/flow/arlb
+set report_dir $flow_dir/reports
+set netlist build/synth/arlb.v
+set sdc constraints/arlb_func.sdc
+file mkdir $flow_dir $report_dir
+
+source build/tech/tech.tcl
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/clock.tcl
+
+# FLOORPLAN
+set utilization 0.62
+set aspect 1.3
+set core_margin 1.08           ;# die edge to core, room for the pins
+set macro_halo 1.08            ;# rows are cut this far around every macro
+set pair_channel 10.152        ;# between the pins of a facing path bank pair
+set seq_channel 19.008         ;# between the two sequence bank columns
+set link_strip 12.15           ;# above lane 1's banks, for the link FIFOs and table writer
+set output_strip 8.1           ;# east of the sequence banks, for the output registers
+set seq_gap 2.16               ;# two halos, so that no row is left between the path rows and the sequence banks
+set intake_strip_min 5.4
+set pin_order flow/arlb/pin_order.tcl
+set lane0_banks {u_bank_l0_p* g_lane?0?.g_bank*}
+set lane1_banks {u_bank_l1_p* g_lane?1?.g_bank*}
+set sequence_banks {u_seq.*}
+
+# LAYERS
+set signal_layers M2-M7        ;# M1 carries cell pins only
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SCAN
+set scan_chains_core 16
+set scan_chains_link 1
+set scan_excluded {*.meta*}   ;# first synchronizer stages stay plain flops
+
+# PLACEMENT
+set place_density 0.68
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 50          ;# ps, against the 60 ps limit
+set macro_clock_pins {clk rclk wclk}
+set hold_margin 10             ;# ps
+
+# ROUTING
+set clock_layers M4-M7
+set layer_adjustment 0.25
+set fill_cells {}
+foreach flavour {R L} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
