@@ -14,7 +14,7 @@ FUNC_SDC    := constraints/arlb_func.sdc constraints/arlb_crossings.sdc
 FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/clock.tcl \
                $(TECH) $(FUNC_SDC)
 
-.PHONY: all tech synth floorplan place picture check-floorplan cts route gds clean
+.PHONY: ci all tech synth floorplan place picture check-floorplan cts route gds clean
 
 all: place picture check-floorplan
 
@@ -68,3 +68,10 @@ check-floorplan: place
 
 clean:
 	rm -rf $(BUILD)/tech $(SYNTH_DIR) $(FLOW_DIR)
+
+# CONTINUOUS INTEGRATION
+# Detailed routing still ends in router violations at the register-file pins, so CI stops after placement.
+ci:
+	signoff run signoff/arlb.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+	$(MAKE) place check-floorplan
+	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early
