@@ -50,7 +50,7 @@ Units and their boundaries
 --------------------------
 
 ``arlb`` (top)
-    Instantiates everything, including the twelve ``arlb_path_ram`` as ``u_bank_l<lane>_p<path>``, so that the
+    Instantiates everything, including the twelve ``arlb_path_ram`` as ``g_lane[<lane>].g_bank[<path>].u_bank``, so that the
     floorplan finds them by name. ``scan_out`` is tied low; ``scan_en`` reaches every clock gate's test enable.
     ``desc_ready`` is low until both init sweeps are done.
 

@@ -52,7 +52,7 @@ counters take the path credits.
        rotating pointer
    * - Path banks (x12)
      - ``arlb_path_ram``
-     - wrapper of ``fakeram_256x64``, one bank per lane and path, instance ``u_bank_l<lane>_p<path>``
+     - wrapper of ``fakeram_256x64``, one bank per lane and path, instance ``g_lane[<lane>].g_bank[<path>].u_bank``
    * - Pair queue
      - ``arlb_pair_queue``
      - ``PAIR_SLOTS`` pairs from issue to assembly, sequence results written by slot, two-entry output skid per
@@ -107,7 +107,7 @@ Memories
      - one window: ``next_seq`` ``[15:0]``, ``oldest_seq`` ``[31:16]``, ``outstanding`` ``[63:32]``
      - bank ``message[2:0] ^ message[5:3]``, row ``message[9:3]``
 
-The fields of a path entry and of a window are defined in *Interface*. Bank ``u_bank_l<l>_p<p>`` holds path
+The fields of a path entry and of a window are defined in *Interface*. Bank ``g_lane[l].g_bank[p].u_bank`` holds path
 ``p`` of all groups for lane ``l``, and the two lanes hold equal copies.
 
 The banks have no write mask, so each change of an entry is a read-modify-write of its 64-bit word. Contents
@@ -202,7 +202,9 @@ field is needed because a notification must not hide the valid or minimal bit of
 accepts a notification and ``c0`` the first core edge after ``a``, a lookup of that entry accepted at
 ``c0 + 1`` or later will see it. That meets the required two-cycle rule with one cycle to spare. The core edge
 at which a notification enters the pending set, counted from ``c0`` through the FIFO's pointer synchronizer,
-will be entered here from the link receive and table writer design.
+is ``c0 + 2`` when the first synchronizer flop resolves at ``c0`` and ``c0 + 3`` when it resolves one edge
+late. A lookup accepted at ``c0 + 1`` is issued at ``c0 + 2`` and forwards in the cycle after its issue edge,
+so it sees the entry in both cases, with no margin left in the late one. The table writer notes give the steps.
 
 While ``CTRL[0]`` is set, the engine ages one row of four groups, in all six banks of both lanes, every
 ``SWEEP_INTERVAL`` cycles (default 256). Each step is one read-modify-write and blocks issue for two cycles
