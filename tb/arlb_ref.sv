@@ -48,6 +48,7 @@ package arlb_ref;
   // The interface leaves these outcomes free within "a few cycles". The bench accepts any
   // outcome inside these margins and an exact one outside them.
   localparam int AHEAD_DECISIONS = 8;     // older routes whose length a cost may not count yet
+  localparam int READ_AHEAD      = 12;    // the same for an INFLIGHT read, which is taken at issue
   localparam int ACK_SETTLE      = 40;    // acceptance to an applied acknowledgment
   localparam int NOTE_SETTLE     = 100;   // acceptance to the table write of a notification
   localparam int STAT_SETTLE     = 8;     // output to a descriptor statistic
@@ -237,6 +238,7 @@ package arlb_ref;
     // IN-FLIGHT COUNTERS
     longint      committed [PATHS];
     add_ev       adds [$];
+    add_ev       folded [$];               // recent adds already in committed
     credit_ev    credits [$];
 
     int          pointer [2];
@@ -288,6 +290,7 @@ package arlb_ref;
 
       for (int p = 0; p < PATHS; p++) committed[p] = 0;
       adds.delete();
+      folded.delete();
       credits.delete();
       pointer[0] = 0;
       pointer[1] = 0;
@@ -450,6 +453,8 @@ package arlb_ref;
     function void fold_add();
       add_ev a;
       a = adds.pop_front();
+      folded.push_back(a);
+      if (folded.size() > 64) void'(folded.pop_front());
       committed[a.path] += a.bytes;
       if (committed[a.path] > INFLIGHT_MAX) committed[a.path] = INFLIGHT_MAX;
     endfunction
@@ -468,13 +473,17 @@ package arlb_ref;
       end
     endfunction
 
+    // Called only when the block is quiet, so every add is counted by then.
     function void fold_all();
       fold(64'h7FFF_FFFF_FFFF, 64'h7FFF_FFFF_FFFF);
+      folded.delete();
     endfunction
 
-    function void inflight_range(int p, desc_rec d, output longint lo, output longint hi);
+    function void inflight_range(int p, desc_rec d, int ahead, output longint lo, output longint hi);
       lo = committed[p];
       hi = committed[p];
+      foreach (folded[i])
+        if (folded[i].path == p && folded[i].serial >= d.serial - ahead) lo -= folded[i].bytes;
       foreach (adds[i])
         if (adds[i].path == p) hi += adds[i].bytes;
       foreach (credits[i])
@@ -673,7 +682,7 @@ package arlb_ref;
           if (int'(options[i][7:0]) > rcmax) rcmax = int'(options[i][7:0]);
         end
         b = minimal[p * GROUPS + group] ? int'(bias[cls][7:0]) : int'(bias[cls][15:8]);
-        inflight_range(p, d, ilo, ihi);
+        inflight_range(p, d, AHEAD_DECISIONS, ilo, ihi);
         cmin[p] = total_cost(w, rcmin, ilo, shift, b);
         cmax[p] = total_cost(w, rcmax, ihi, shift, b);
       end
@@ -820,7 +829,7 @@ package arlb_ref;
       end
 
       if (addr >= A_INFLIGHT && addr < A_INFLIGHT + PATHS) begin
-        inflight_range(addr - A_INFLIGHT, d, lo, hi);
+        inflight_range(addr - A_INFLIGHT, d, READ_AHEAD, lo, hi);
       end else if (addr >= A_STAT) begin
         stat_range(addr - A_STAT, d, lo, hi);
       end else begin

@@ -78,6 +78,7 @@ module arlb_tb;
   bit          hold [2];
   logic [159:0] hold_data [2];
   int          slot_mode = 0;            // 0 pairs, 1 random counts, 2 random counts with slot 1 alone
+  bit          slot_one_next = 0;        // offer the next lone descriptor in slot 1
   int          ready_pct [2] = '{100, 100};
   longint      last_progress = 0;
   longint      outputs_total = 0;
@@ -112,8 +113,6 @@ module arlb_tb;
   bit          note_bad_paths = 0;
   longint      last_note_a = 0;
   longint      last_ack_a = 0;
-  int          cong_recent = 0;
-  int          ack_recent = 0;
   logic [63:0] cong_mark = '0;
   logic [63:0] ack_mark = '0;
   longint      cong_mark_a = -1;
@@ -132,11 +131,15 @@ module arlb_tb;
   // RESET STATE
   bit          core_acted = 0;
   bit          link_acted = 0;
+  longint      known_core_samples = 0;      // samples at which control outputs were checked for X
+  longint      known_link_samples = 0;
   bit          core_reset_seen_edge = 0;
   longint      core_release_edge = -1;
-  longint      link_release_ps = -1;
-  longint      link_release_limit = 0;
-  bit          link_ready_wait = 0;
+  longint      cong_ready_limit = -1;       // time by which lnk_cong_ready must have risen
+  longint      ack_ready_limit = -1;
+  longint      cong_low_a = -1;             // last link edge with lnk_cong_ready low outside a reset
+  longint      ack_low_a = -1;
+  longint      reset_assert_ps = 0;
 
   // THROUGHPUT
   bit          meas_on = 0;
@@ -528,7 +531,7 @@ module arlb_tb;
     if (r.serial <= lane_serial[lane] && lane_serial[lane] >= 0)
       mismatch($sformatf("%s: left lane %0d after serial %0d", r.describe(), lane, lane_serial[lane]));
     lane_serial[lane] = r.serial;
-    if (r.kind() != KIND_ROUTE && lane != 0)
+    if ((r.kind() == KIND_WRITE || r.kind() == KIND_READ) && lane != 0)
       mismatch($sformatf("%s: config descriptor left on lane %0d", r.describe(), lane));
     if (r.kind() == KIND_ROUTE && data[130:128] == ST_ROUTED && !model.seq_in_window(int'(r.data[23:14]), int'(data[151:136])))
       mismatch($sformatf("%s: sequence %0d left with a full window (oldest %0d)", r.describe(), data[151:136],
@@ -558,6 +561,7 @@ module arlb_tb;
     logic [159:0] data;
     n = core_edges;
 
+    if (core_acted) known_core_samples++;
     if (core_acted && ($isunknown(desc_ready) || $isunknown(dec_valid)))
       mismatch($sformatf("edge %0d: desc_ready %b or dec_valid %b unknown", n, desc_ready, dec_valid));
 
@@ -631,7 +635,8 @@ module arlb_tb;
         if (count > 0) begin
           shown[0] = stim_q.pop_front();
           if (count == 2 && stim_q.size() > 0) shown[1] = stim_q.pop_front();
-          else if (slot_mode == 2 && gen.chance(30)) begin
+          else if ((slot_mode == 2 && gen.chance(30)) || slot_one_next) begin
+            slot_one_next = 1'b0;
             shown[1] = shown[0];
             shown[0] = null;
           end
@@ -663,6 +668,7 @@ module arlb_tb;
     a = link_edge_time(n);
     in_reset = !rst_link_n || !rst_core_n;
 
+    if (link_acted) known_link_samples++;
     if (link_acted && ($isunknown(lnk_cong_ready) || $isunknown(lnk_ack_ready)))
       mismatch($sformatf("link edge %0d: lnk_cong_ready %b or lnk_ack_ready %b unknown", n, lnk_cong_ready, lnk_ack_ready));
 
@@ -672,27 +678,36 @@ module arlb_tb;
       return;
     end
 
-    if (link_ready_wait && a > link_release_limit) begin
-      if (lnk_cong_ready !== 1'b1 || lnk_ack_ready !== 1'b1)
-        mismatch($sformatf("link edge %0d: link readies %b%b not back after reset", n, lnk_cong_ready, lnk_ack_ready));
-      link_ready_wait = 1'b0;
+    if (cong_ready_limit < 0 && lnk_cong_ready !== 1'b1) cong_low_a = a;
+    if (ack_ready_limit < 0 && lnk_ack_ready !== 1'b1) ack_low_a = a;
+    if (cong_ready_limit >= 0) begin
+      if (lnk_cong_ready === 1'b1) begin
+        cong_ready_limit = -1;
+      end else if (a > cong_ready_limit) begin
+        mismatch($sformatf("link edge %0d: lnk_cong_ready not back after reset", n));
+        cong_ready_limit = -1;
+      end
+    end
+    if (ack_ready_limit >= 0) begin
+      if (lnk_ack_ready === 1'b1) begin
+        ack_ready_limit = -1;
+      end else if (a > ack_ready_limit) begin
+        mismatch($sformatf("link edge %0d: lnk_ack_ready not back after reset", n));
+        ack_ready_limit = -1;
+      end
     end
 
-    cong_recent = (cong_recent > 0) ? cong_recent - 1 : 0;
-    ack_recent = (ack_recent > 0) ? ack_recent - 1 : 0;
     if (lnk_cong_valid && lnk_cong_ready === 1'b1) begin
       model.note_accept(a, core_edge_after(a), lnk_cong_data);
       last_note_a = a;
       if (lnk_cong_data === cong_mark) cong_mark_a = a;
       cong_live = 1'b0;
-      cong_recent += 3;
     end
     if (lnk_ack_valid && lnk_ack_ready === 1'b1) begin
       model.ack_accept(a, core_edge_after(a), lnk_ack_data);
       last_ack_a = a;
       if (lnk_ack_data === ack_mark) ack_mark_a = a;
       ack_live = 1'b0;
-      ack_recent += 3;
     end
   endfunction
 
@@ -755,9 +770,15 @@ module arlb_tb;
       rst_core_n = 1'b0;
       core_reset_seen_edge = 1'b0;
       drop_outstanding();
+      last_note_a = 0;
+      last_ack_a = 0;
+      cong_low_a = -1;
+      ack_low_a = -1;
     end
     if (link) rst_link_n = 1'b0;
-    link_ready_wait = 1'b0;
+    reset_assert_ps = now_ps();
+    cong_ready_limit = -1;
+    ack_ready_limit = -1;
     delay_ps(1);
     if (core && desc_ready !== 1'b0) mismatch("desc_ready did not fall at once with rst_core_n");
     if (lnk_cong_ready !== 1'b0 || lnk_ack_ready !== 1'b0) mismatch("link readies did not fall at once with a reset");
@@ -776,9 +797,20 @@ module arlb_tb;
     if (link) rst_link_n = 1'b1;
     if (rst_core_n && rst_link_n) begin
       // After a core release the link side waits for the synchronized core reset too.
-      link_release_limit = t + (core ? 12 : 4) * link_period_ps;
-      if (!core && (cong_recent > 8 || ack_recent > 8)) link_release_limit = t + 40 * link_period_ps;
-      link_ready_wait = 1'b1;
+      cong_ready_limit = t + (core ? 12 : 4) * link_period_ps;
+      ack_ready_limit = cong_ready_limit;
+
+      // A queue that was full before a link reset keeps its ready low until it has room, so the
+      // limit then runs from the time by which the last word accepted before the reset is applied.
+      // A queue counts as full when its ready was low outside a reset, or took a word just before it.
+      if (!core) begin
+        if (cong_low_a > reset_assert_ps - NOTE_SETTLE * core_period_ps || last_note_a > reset_assert_ps - 2 * link_period_ps)
+          if (last_note_a + NOTE_SETTLE * core_period_ps + 4 * link_period_ps > cong_ready_limit)
+            cong_ready_limit = last_note_a + NOTE_SETTLE * core_period_ps + 4 * link_period_ps;
+        if (ack_low_a > reset_assert_ps - ACK_SETTLE * core_period_ps || last_ack_a > reset_assert_ps - 2 * link_period_ps)
+          if (last_ack_a + (ACK_SETTLE + 1) * core_period_ps + 4 * link_period_ps > ack_ready_limit)
+            ack_ready_limit = last_ack_a + (ACK_SETTLE + 1) * core_period_ps + 4 * link_period_ps;
+      end
     end
     link_acted = 1'b1;
   endtask
@@ -932,20 +964,58 @@ module arlb_tb;
     desc_rec second;
     int worst;
     int latency;
+    int late_pairs;
     set_reg(A_CTRL, 0);
     wait_idle(50);
+
+    // lone descriptors, in slot 0 or slot 1
     worst = 0;
-    for (int i = 0; i < 8; i++) begin
-      first = route(gen.below(GROUPS), 100 + i, i % 4, 256);
-      if (i % 2 == 1) second = route(gen.below(GROUPS), 200 + i, 0, 512);
+    for (int i = 0; i < 12; i++) begin
+      first = route(gen.below(GROUPS), 100 + 7 * i, i % 4, gen.range(64, 4096));
+      slot_one_next = (i % 3 == 2);
       wait_idle(30);
       latency = int'(first.shown_edge - first.acc_edge);
       if (latency > worst) worst = latency;
       if (latency != 7) mismatch($sformatf("%s: presented %0d cycles after acceptance, not 7", first.describe(), latency));
-      if (i % 2 == 1 && second.shown_edge - second.acc_edge != 7)
-        mismatch($sformatf("%s: presented %0d cycles after acceptance, not 7", second.describe(), second.shown_edge - second.acc_edge));
+    end
+
+    // Pairs into an empty block: one message, messages 64 apart, random messages, and a reserved
+    // descriptor. The interface gives seven cycles for a lone descriptor only, so a pair is held
+    // to the eight cycles of the block's requirement and to one output edge, older on lane 0.
+    late_pairs = 0;
+    for (int i = 0; i < 16; i++) begin
+      first = route(gen.below(GROUPS), 200 + i, 0, 512);
+      if (i % 4 == 3) second = reserved_desc();
+      else if (i % 4 == 0) second = route(gen.below(GROUPS), 200 + i, 1, 256);
+      else if (i % 4 == 1) second = route(gen.below(GROUPS), 200 + i + 64 * gen.range(1, 12), 1, 256);
+      else second = route(gen.below(GROUPS), gen.below(MESSAGES), 1, 256);
+      wait_idle(30);
+      latency = int'(first.shown_edge - first.acc_edge);
+      if (latency == 8) late_pairs++;
+      if (second.acc_edge != first.acc_edge) mismatch("a pair was not accepted in one transfer");
+      if (latency < 7 || latency > 8)
+        mismatch($sformatf("%s: pair presented %0d cycles after acceptance", first.describe(), latency));
+      if (second.shown_edge != first.shown_edge || first.lane != 0 || second.lane != 1)
+        mismatch($sformatf("%s: pair left at edges %0d and %0d on lanes %0d and %0d", first.describe(),
+                           first.shown_edge, second.shown_edge, first.lane, second.lane));
+    end
+
+    // A config descriptor in one transfer with a route is processed alone, so both leave on lane 0.
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0) begin
+        first = cfg_read(A_WEIGHT + i);
+        second = route(gen.below(GROUPS), 400 + i);
+      end else begin
+        first = route(gen.below(GROUPS), 400 + i);
+        second = cfg_read(A_BIAS + i);
+      end
+      wait_idle(30);
+      if (first.lane != 0 || second.lane != 0 || second.shown_edge <= first.shown_edge)
+        mismatch($sformatf("%s: config and route of one transfer left at edges %0d and %0d on lanes %0d and %0d",
+                           first.describe(), first.shown_edge, second.shown_edge, first.lane, second.lane));
     end
     audit();
+    $display("latency: %0d of 16 pairs presented after eight cycles", late_pairs);
     $display("FIGURE latency_cycles %0d", worst);
   endtask
 
@@ -1062,6 +1132,74 @@ module arlb_tb;
     r.forbid_paths = 6'b111100;
     wait_idle(20);
     audit();
+    cost_ties();
+  endtask
+
+  // Candidates a few units apart, with random weights and biases, so that every bit of the cost
+  // and every compare decides some choice. The in-flight term is zero in the first part, and exact
+  // in the second, where each route waits for the one before it.
+  task automatic cost_ties();
+    desc_rec r;
+    int group;
+    int base;
+    int b;
+    set_reg(A_INFLIGHT_SHIFT, 31);
+    for (int k = 0; k < 40; k++) begin
+      group = 400 + k;
+      base = (k % 2 == 0) ? gen.below(16) : gen.below(250);
+      for (int p = 0; p < PATHS; p++)
+        r = cfg_write(entry_addr(p, group), entry_word(gen.chance(85), gen.below(2), 0, base + gen.below(4)));
+      if (k % 3 == 0) r = cfg_write(A_WEIGHT + gen.below(4), gen.below(16));
+      if (k % 3 == 1) begin
+        b = gen.below(250);
+        r = cfg_write(A_BIAS + gen.below(4), {16'd0, 8'(b + gen.below(4)), 8'(b)});
+      end
+      for (int n = 0; n < 8; n++) r = route(group, 200 + 8 * k + n, gen.below(4), 256);
+    end
+    wait_idle(20);
+
+    for (int k = 0; k < 24; k++) begin
+      if (k % 6 == 0) set_reg(A_INFLIGHT_SHIFT, gen.range(0, 6));
+      r = route(400 + gen.below(40), 600 + k % 4, gen.below(4), gen.range(64, 4096));
+      wait_idle(12);
+    end
+    for (int p = 0; p < PATHS; p++)
+      if (model.inflight_now(p) > 0) ack_q.push_back(ack_word(0, 0, 0, 1, 1, p, model.inflight_now(p)));
+    for (int m = 200; m < 520; m++) ack_all(m);
+    for (int m = 600; m < 604; m++) ack_all(m);
+    audit();
+    pair_ties();
+  endtask
+
+  // Every two paths tie at the lowest cost, even and odd, with each lane's pointer at every value.
+  // A pair to a group whose only valid path is k sets both pointers to k + 1 first.
+  task automatic pair_ties();
+    desc_rec r;
+    int group;
+    int cost;
+    set_reg(A_INFLIGHT_SHIFT, 31);
+    set_reg(A_WEIGHT + 0, 1);
+    set_reg(A_BIAS + 0, 0);
+    for (int k = 0; k < PATHS; k++)
+      for (int p = 0; p < PATHS; p++) r = cfg_write(entry_addr(p, 700 + k), entry_word(p == k, 1, 0, 50));
+    group = 710;
+    for (int i = 0; i < PATHS; i++)
+      for (int j = i + 1; j < PATHS; j++)
+        for (int odd = 0; odd < 2; odd++) begin
+          cost = 2 * gen.range(1, 120) + odd;
+          for (int p = 0; p < PATHS; p++)
+            r = cfg_write(entry_addr(p, group), entry_word(1, 1, 0, (p == i || p == j) ? cost : cost + 1 + gen.below(2)));
+          for (int k = 0; k < PATHS; k++) begin
+            r = route(700 + k, 620 + 2 * k, 0, 64);
+            r = route(700 + k, 621 + 2 * k, 0, 64);
+            r = route(group, 640 + k, 0, 64);
+            r = route(group, 650 + k, 0, 64);
+          end
+          group++;
+          wait_idle(10);
+          for (int m = 620; m < 660; m++) ack_all(m);
+        end
+    audit();
   endtask
 
   task automatic notify_rounds(int rounds, int group, int path, ref bit toggle);
@@ -1071,10 +1209,10 @@ module arlb_tb;
       burst = gen.range(1, 4);
       for (int b = 0; b < burst; b++) begin
         if (gen.chance(75)) begin
-          note(group, path, toggle ? 10 : 200);
+          note(group, path, toggle ? gen.below(100) : gen.range(100, 255));
           toggle = !toggle;
         end else begin
-          note(group, gen.below(PATHS), gen.range(60, 140));
+          note(group, gen.below(PATHS), gen.below(256));
         end
       end
     end
@@ -1158,6 +1296,61 @@ module arlb_tb;
     audit();
   endtask
 
+  // Acknowledge every number of a message that the model holds outstanding.
+  function automatic void ack_all(int m);
+    int first;
+    int left;
+    int count;
+    first = model.oldest_seq[m];
+    left = (model.next_seq[m] - first) & 'hFFFF;
+    while (left > 0) begin
+      count = (left > WINDOW) ? WINDOW : left;
+      ack_q.push_back(ack_word(1, m, first, count, 0, 0, 0));
+      first = (first + count) & 'hFFFF;
+      left -= count;
+    end
+  endfunction
+
+  // In every sequence bank, a full window is freed by one acknowledgment that arrives before,
+  // during or after the read-modify-write that finds it full. The pair holds a message of the same
+  // bank with an open window, on either lane. No other acknowledgment follows, so a request that
+  // misses its wake-up stops the run.
+  task automatic window_race();
+    desc_rec r;
+    desc_rec held;
+    int full;
+    int open;
+    int offset;
+    for (int b = 0; b < 8; b++) begin
+      for (int j = 0; j < 10; j++) begin
+        full = b + 8 * (j % 4);
+        open = full + 512;
+        ack_all(full);
+        ack_all(open);
+        wait_idle(10);
+        for (int k = 0; k < WINDOW; k++) r = route(gen.below(GROUPS), full);
+        wait_idle(10);
+        offset = j - 3;
+        if (offset < 0) begin
+          ack_q.push_back(ack_word(1, full, model.oldest_seq[full], 1, 0, 0, 0));
+          cycles(-offset);
+        end
+        if (j % 2 == 0) begin
+          r = route(gen.below(GROUPS), open);
+          held = route(gen.below(GROUPS), full);
+        end else begin
+          held = route(gen.below(GROUPS), full);
+          r = route(gen.below(GROUPS), open);
+        end
+        if (offset >= 0) begin
+          cycles(offset);
+          ack_q.push_back(ack_word(1, full, model.oldest_seq[full], 1, 0, 0, 0));
+        end
+        wait_idle(10);
+      end
+    end
+  endtask
+
   task automatic test_window();
     desc_rec r;
     desc_rec first;
@@ -1218,6 +1411,8 @@ module arlb_tb;
     ack_q.push_back(ack_word(1, 4, 8, 32, 0, 0, 0));
     wait_idle(20);
     watch = null;
+
+    window_race();
 
     // oversized credit, credits for paths 6 and 7, an empty acknowledgment
     path = 0;
@@ -1340,6 +1535,24 @@ module arlb_tb;
       wait_idle(20);
     end
 
+    // Both crossing queues filled while the core initializes its tables and windows. The words
+    // cycle through three kinds with distinct effects (erroneous run, underflowing credit, empty),
+    // so a word lost or taken twice shows in the statistics.
+    core_reset();
+    for (int k = 0; k < 20; k++) begin
+      case (k % 3)
+        0: ack_q.push_back(ack_word(1, 1000 + k, 0, 1, 0, 0, 0));
+        1: ack_q.push_back(ack_word(0, 0, 0, 1, 1, k % PATHS, 1 + k));
+        default: ack_q.push_back(ack_word(0, 0, 0, 1, 0, 0, 0));
+      endcase
+      note(30 + k % 10, k % PATHS, 10 * k);
+    end
+    wait_ready();
+    wait_idle(50);
+    for (int k = 0; k < 20; k++) r = cfg_read(entry_addr(k % PATHS, 30 + k % 10));
+    wait_idle(20);
+    audit();
+
     // link transfers held across each reset are taken in the first cycle after it
     assert_resets(1'b1, 1'b0);
     note(5, 2, 99);
@@ -1425,6 +1638,43 @@ module arlb_tb;
     audit();
   endtask
 
+  // A decision accepted four or more cycles ahead of a route must be in that route's cost. Path 0
+  // holds 500 bytes, the first route takes path 1 with 1,000, and the second must then take path 0.
+  task automatic inflight_ahead();
+    desc_rec r;
+    desc_rec early_route;
+    desc_rec late_route;
+    ack_auto = 1'b0;
+    ag_clear();
+    set_reg(A_INFLIGHT_SHIFT, 0);
+    set_reg(A_BIAS + 0, 0);
+    for (int p = 0; p < PATHS; p++) begin
+      r = cfg_write(entry_addr(p, 601), entry_word(p == 0, 1, 0, 0));
+      r = cfg_write(entry_addr(p, 602), entry_word(p < 2, 1, 0, 0));
+    end
+    wait_idle(20);
+    for (int gap = 1; gap <= 6; gap++) begin
+      for (int p = 0; p < PATHS; p++)
+        if (model.inflight_now(p) > 0) ack_q.push_back(ack_word(0, 0, 0, 1, 1, p, model.inflight_now(p)));
+      wait_idle(60);
+      r = route(601, 700 + gap, 0, 500);
+      r.exp_path = 0;
+      wait_idle(20);
+      early_route = route(602, 700 + gap, 0, 1000);
+      early_route.exp_path = 1;
+      while (early_route.acc_edge == 0) @(posedge clk_core);
+      cycles(gap - 1);
+      late_route = route(602, 700 + gap, 0, 1000);
+      while (late_route.acc_edge == 0) @(posedge clk_core);
+      if (late_route.acc_edge - early_route.acc_edge >= 4) late_route.exp_path = 0;
+      wait_idle(20);
+      $display("inflight: route %0d cycles behind a decision took path %0d", late_route.acc_edge - early_route.acc_edge,
+               late_route.out[134:132]);
+    end
+    audit();
+    ack_auto = 1'b1;
+  endtask
+
   task automatic test_inflight();
     desc_rec r;
     set_reg(A_INFLIGHT_SHIFT, 4);
@@ -1437,6 +1687,7 @@ module arlb_tb;
     end
     stop_traffic();
     audit();
+    inflight_ahead();
 
     // two decisions and a credit on one counter in one cycle
     for (int p = 0; p < PATHS; p++) r = cfg_write(entry_addr(p, 600), entry_word(p == 3, 0, 0, 0));
@@ -1453,6 +1704,19 @@ module arlb_tb;
       @(posedge clk_link);
     end
     stop_traffic();
+    audit();
+
+    // the counter saturates at 2^24 - 1 and a credit of that size empties it
+    set_reg(A_INFLIGHT_SHIFT, 31);
+    for (int p = 0; p < PATHS; p++) r = cfg_write(entry_addr(p, 603), entry_word(p == 5, 0, 0, 0));
+    for (int m = 960; m < 976; m++) ack_all(m);
+    wait_idle(20);
+    for (int k = 0; k < 264; k++) r = route(603, 960 + k % 16, 0, 65535);
+    wait_idle(20);
+    r = expect_read(A_INFLIGHT + 5, 32'hFF_FFFF);
+    wait_idle(20);
+    ack_q.push_back(ack_word(0, 0, 0, 1, 1, 5, 64'hFF_FFFF));
+    for (int m = 960; m < 976; m++) ack_all(m);
     audit();
   endtask
 
@@ -1488,15 +1752,25 @@ module arlb_tb;
     background(32, 0, 31);
     pct_read_entry = 10;
     pct_read_reg = 5;
+    pct_write_entry = 3;
     note_pct = 10;
+    slot_mode = 2;
+    ready_pct[0] = 80;
+    ready_pct[1] = 80;
     cycles(400);
     link_reset();
     cycles(100);
     core_reset();
     wait_ready();
     cycles(200);
+    both_reset();
+    wait_ready();
+    cycles(200);
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
     stop_traffic();
     audit();
+    $display("xcheck: control outputs known at %0d core and %0d link edges", known_core_samples, known_link_samples);
   endtask
 
   task automatic run_test();
@@ -1555,9 +1829,10 @@ module arlb_tb;
     delay_ps(200);
     rst_core_n = 1'b0;
     rst_link_n = 1'b0;
-    cycles(8);
+    cycles(2);
     core_acted = 1'b1;
     link_acted = 1'b1;
+    cycles(6);
     release_resets(1'b1, 1'b1);
     wait_ready();
 

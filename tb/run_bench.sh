@@ -2,17 +2,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
-four_state=0
-if [ "${1:-}" = "--four-state" ]; then
-  four_state=1
-  shift
-fi
 period=0.952
-out=build/tb/verilator
+top=${ARLB_TB_OUT:-build/tb}
+out=$top/verilator
 mkdir -p "$out"
 
 # RTL FILE LIST
-rtl_list=build/tb/rtl.f
+rtl_list=$top/rtl.f
 if [ -n "${ARLB_RTL_F:-}" ]; then
   cp "$ARLB_RTL_F" "$rtl_list"
 else
@@ -63,25 +59,6 @@ while read -r args; do
     printf 'FAIL  %-28s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 'MISMATCH\|%Error' "$log" | cut -c1-160)"
   fi
 done < tb/runs.txt
-
-# FOUR-STATE CHECK
-if [ $four_state -eq 1 ]; then
-  for args in "+test=xcheck" "+test=latency"; do
-    name="four-state,$(echo "$args" | sed 's/+//g')"
-    log="build/tb/$name.log"
-    start=$(date +%s.%N)
-    tools/sim.sh -f "$rtl_list" -f tb/bench.f --seed 1 $args +period_ns=$period > "$log" 2>&1
-    rc=$?
-    seconds=$(echo "$(date +%s.%N) - $start" | bc)
-    if check_log "$log" $rc; then
-      passed=$((passed + 1))
-      printf 'PASS  %-28s %6.2f s\n' "$name" "$seconds"
-    else
-      failed=$((failed + 1))
-      printf 'FAIL  %-28s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 'MISMATCH\|ERROR' "$log" | cut -c1-160)"
-    fi
-  done
-fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
