@@ -12,9 +12,10 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 FUNC_SDC    := constraints/arlb_func.sdc constraints/arlb_crossings.sdc
 FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/clock.tcl \
-               $(TECH) $(FUNC_SDC)
+               flow/lib/vt.tcl flow/lib/eco.tcl $(TECH) $(FUNC_SDC)
 
-.PHONY: ci all tech synth floorplan place picture check-floorplan cts route gds clean
+.PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
+        routed-picture clean
 
 all: place picture check-floorplan
 
@@ -51,27 +52,58 @@ cts: place
 route: cts
 	@$(STAGE) $(FLOW_DIR)/5_route.stamp $(FLOW_DIR)/5_route.log \
 	  -i flow/arlb/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_cts.odb \
-	  -o $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def \
+	  -o $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.v $(FLOW_DIR)/reports/5_route.summary.rpt \
 	  -- $(PNR_RUN) flow/arlb/route.tcl
 
-gds:
-	@echo "$@: not written yet" >&2; exit 1
+# THRESHOLD VOLTAGE, ECO AND FINAL
+vt: check-route
+	@$(STAGE) $(FLOW_DIR)/6_1_vt.stamp $(FLOW_DIR)/6_1_vt.log \
+	  -i flow/arlb/vt.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_route.odb \
+	  -o $(FLOW_DIR)/6_1_vt.odb $(FLOW_DIR)/6_1_vt.def \
+	  -- $(PNR_RUN) flow/arlb/vt.tcl
+
+eco: vt
+	@$(STAGE) $(FLOW_DIR)/6_2_eco.stamp $(FLOW_DIR)/6_2_eco.log \
+	  -i flow/arlb/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_1_vt.odb \
+	  -o $(FLOW_DIR)/6_2_eco.odb $(FLOW_DIR)/6_2_eco.def $(FLOW_DIR)/reports/6_2_eco.summary.rpt \
+	  -- $(PNR_RUN) flow/arlb/eco.tcl
+	python3 flow/check_route.py $(FLOW_DIR)/reports/6_2_eco.summary.rpt signoff/pending
+
+final: gds routed-picture
+
+gds: eco
+	@$(STAGE) $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.log \
+	  -i flow/arlb/final.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_2_eco.odb \
+	  -o $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
+	  -- $(PNR_RUN) flow/arlb/final.tcl
+	@$(STAGE) $(FLOW_DIR)/6_final_gds.stamp $(FLOW_DIR)/6_final_gds.log \
+	  -i flow/stream_gds.sh flow/pin_metal.py $(TECH) $(FLOW_DIR)/6_final.def -o $(FLOW_DIR)/6_final.gds \
+	  -- flow/stream_gds.sh $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 
 # PICTURE AND CHECKS
 picture: place
 	@$(STAGE) $(FLOW_DIR)/picture.stamp $(FLOW_DIR)/picture.log \
 	  -i flow/arlb/picture.tcl $(TECH) $(FLOW_DIR)/3_place.def -o $(FLOW_DIR)/placed.png \
-	  -- env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/arlb/picture.tcl
+	  -- env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_place openroad -no_init -no_splash -gui -exit flow/arlb/picture.tcl
+
+routed-picture: gds
+	@$(STAGE) $(FLOW_DIR)/routed_picture.stamp $(FLOW_DIR)/routed_picture.log \
+	  -i flow/arlb/picture.tcl $(TECH) $(FLOW_DIR)/6_final.def -o $(FLOW_DIR)/routed.png \
+	  -- env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final openroad -no_init -no_splash -gui -exit flow/arlb/picture.tcl
 
 check-floorplan: place
 	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
+
+check-route: route
+	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route.summary.rpt signoff/pending
 
 clean:
 	rm -rf $(BUILD)/tech $(SYNTH_DIR) $(FLOW_DIR)
 
 # CONTINUOUS INTEGRATION
-# Detailed routing still ends in router violations at the register-file pins, so CI stops after placement.
+# The flow runs through detailed routing, and check-route fails on router violations, unrouted nets or
+# negative slack that signoff/pending does not list.
 ci:
 	signoff run signoff/arlb.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
-	$(MAKE) place check-floorplan
+	$(MAKE) check-floorplan check-route
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early

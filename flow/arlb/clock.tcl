@@ -1,6 +1,6 @@
 source flow/arlb/setup.tcl
 
-read_libraries SS
+read_corners {SS FF}
 read_db $flow_dir/3_place.odb
 setup_timing $sdc
 set_routing_layers -signal $signal_layers
@@ -32,10 +32,10 @@ estimate_parasitics -placement
 report_clock_skew > $report_dir/4_cts.skew.rpt
 report_clock_latency > $report_dir/4_cts.latency.rpt
 foreach pin [get_pins -of_objects [get_cells -filter "is_memory"] -filter "is_clock"] {
-  report_arrival $pin >> $report_dir/4_cts.latency.rpt
+  report_arrival -scene SS $pin >> $report_dir/4_cts.latency.rpt
 }
 foreach clock {clk_core clk_link} {
-  puts [format "clock: %s mean arrival %.1f ps" $clock [mean_clock_arrival $clock]]
+  puts [format "clock: %s mean arrival %.1f ps at SS" $clock [mean_clock_arrival $clock SS]]
 }
 report_stage 4_cts
 save_stage 4_cts

@@ -72,6 +72,11 @@ foreach channel [concat $lane0_channels $lane1_channels] {
   add_soft_blockage $channel
 }
 
+# PIN ACCESS
+foreach inst [find_macros *] {
+  block_pin_vias $inst $macro_pin_layer
+}
+
 # PINS
 source $pin_order
 place_pin_order $pin_groups $pin_layer_horizontal $pin_layer_vertical

@@ -11,6 +11,8 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
+source flow/lib/vt.tcl
+source flow/lib/eco.tcl
 
 # FLOORPLAN
 set utilization 0.62
@@ -32,6 +34,7 @@ set sequence_banks {u_seq.*}
 set signal_layers M2-M7        ;# M1 carries cell pins only
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set macro_pin_layer M4
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -53,10 +56,13 @@ set hold_margin 10             ;# ps
 
 # ROUTING
 set clock_layers M4-M7
-set layer_adjustment 0.25
-set fill_cells {}
-foreach flavour {R L} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$flavour
-  }
-}
+# M6 is the only horizontal layer over the macros, and the nets to the sequence unit and the
+# output strip all cross the sequence columns on it. M6 and M7 therefore get their full capacity.
+set layer_adjustments {M2-M5 0.25 M6-M7 0.0}
+# The filler beside a cell takes its implant, so both flavours are given.
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+
+# THRESHOLD VOLTAGE
+set rvt_share_min 0.35         ;# of standard cells, fill, decap and taps aside
+set vt_slack_floor 15          ;# ps of setup slack that a swapped cell keeps
+set vt_round_size 2000

@@ -17,6 +17,18 @@ proc read_libraries {corner} {
   }
 }
 
+# Setup is closed at SS and hold at SS and FF, so the stages after the tree load both corners.
+proc read_corners {corners} {
+  global lib_files timing_corners
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $lib_files($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set timing_corners $corners
+}
+
 # TIMING SETUP
 proc setup_timing {sdc} {
   global platform_dir dont_use_cells
@@ -36,7 +48,7 @@ proc save_stage {name} {
   write_def $flow_dir/$name.def
 }
 
-proc report_stage {name} {
+proc report_stage {name {figures {}}} {
   global report_dir
   file mkdir $report_dir
   report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
@@ -49,23 +61,102 @@ proc report_stage {name} {
   puts $summary "setup_wns_ps [format %.1f [worst_slack -max]]"
   puts $summary "setup_tns_ps [format %.1f [total_negative_slack -max]]"
   puts $summary "hold_wns_ps [format %.1f [worst_slack -min]]"
+  puts $summary "hold_tns_ps [format %.1f [total_negative_slack -min]]"
+  if {[info exists ::timing_corners]} {
+    foreach corner $::timing_corners {
+      puts $summary "setup_wns_ps_$corner [format %.1f [worst_slack -max -corner $corner]]"
+      puts $summary "hold_wns_ps_$corner [format %.1f [worst_slack -min -corner $corner]]"
+      puts $summary "hold_tns_ps_$corner [format %.1f [total_negative_slack -min -corner $corner]]"
+    }
+  }
+  puts $summary "slew_violations [sta::max_slew_violation_count]"
+  puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
   set core [[ord::get_db_block] getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   puts $summary "cell_area_um2 [format %.1f [std_cell_area]]"
   puts $summary "utilization_pct [format %.1f [expr {100 * ([std_cell_area] + [macro_area]) / $core_area}]]"
   puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
+  lassign [count_threshold_flavours] rvt lvt other
+  set cells [expr {$rvt + $lvt + $other}]
+  puts $summary "std_cells $cells"
+  puts $summary "rvt_cells $rvt"
+  puts $summary "lvt_cells $lvt"
+  puts $summary "other_vt_cells $other"
+  puts $summary "rvt_pct [format %.1f [expr {100.0 * $rvt / max($cells, 1)}]]"
+  foreach {key value} $figures {
+    puts $summary "$key $value"
+  }
   close $summary
   set summary [open $report_dir/$name.summary.rpt]
   puts [read $summary]
   close $summary
 }
 
+# THRESHOLD VOLTAGE
+# Standard cells by flavour, without fill, decap and taps, which carry no logic.
+proc count_threshold_flavours {} {
+  set rvt 0
+  set lvt 0
+  set other 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical_only $master]} continue
+    switch -glob [$master getName] {
+      *_ASAP7_75t_R { incr rvt }
+      *_ASAP7_75t_L { incr lvt }
+      default { incr other }
+    }
+  }
+  list $rvt $lvt $other
+}
+
+proc physical_only {master} {
+  expr {[$master getType] in {CORE_SPACER CORE_WELLTAP}}
+}
+
+# ROUTING CHECKS
+proc count_report_markers {file_name} {
+  set report [open $file_name]
+  set count [regexp -all {violation type} [read $report]]
+  close $report
+  return $count
+}
+
+# Signal nets with two or more terminals and no wire at all.
+proc unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+
+# EXTRACTION
+# The timer takes extracted parasitics only through a SPEF file.
+proc load_extracted_parasitics {name} {
+  global flow_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $flow_dir/$name.spef
+  if {[info exists ::timing_corners]} {
+    foreach corner $::timing_corners {
+      read_spef -corner $corner $flow_dir/$name.spef
+    }
+  } else {
+    read_spef $flow_dir/$name.spef
+  }
+}
+
 # AREA
+# Taps count, fill and decap do not.
 proc std_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -112,32 +203,7 @@ proc compare_inst_names {a b} {
 # so that its pins have access points, which a plain setLocation does not.
 proc place_macro_at {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-  clear_pins_of_tracks $inst M5
   $inst setPlacementStatus FIRM
-}
-
-# A vertical track that crosses a pin on the macro edge draws a via into the pin, and the via's M4 end
-# breaks the end-of-line rule against the macro's own supply rail 48 nm inside. The macro is moved
-# half a track outwards, so that its pins lie between tracks and are reached from the side.
-proc clear_pins_of_tracks {inst layer_name} {
-  set layer [[ord::get_db_tech] findLayer $layer_name]
-  set grid [[ord::get_db_block] findTrackGrid $layer]
-  lassign [$grid getGridPatternX 0] origin count step
-  set pin ""
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} { set pin $iterm; break }
-  }
-  set box [$pin getBBox]
-  set first [expr {$origin + int(ceil(double([$box xMin] - $origin) / $step)) * $step}]
-  if {$first > [$box xMax]} return
-  set inst_box [$inst getBBox]
-  set shift [expr {$step / 2}]
-  if {[$box xMin] - [$inst_box xMin] < [$inst_box xMax] - [$box xMax]} {
-    set shift [expr {-$shift}]
-  }
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x + $shift}] $y
 }
 
 proc microns {dbu_value} {

@@ -160,3 +160,40 @@ proc place_pin_order {groups horizontal_layer vertical_layer} {
   }
   puts "pins: [llength $placed] placed from the pin order"
 }
+
+# PIN EDGE VIAS
+# The macro pins are 24 nm stubs on the edge, and the register file's M4 rails start 48 nm inside it.
+# A via dropped onto a pin from above has an M4 pad 46 nm long, which reaches the rails or crowds the
+# one M5 track in front of the pins. A cut obstruction over the pin edge leaves the router only planar
+# access on the pin layer. It reaches from the macro's own obstruction to one pitch of the upper layer
+# outside the edge.
+proc block_pin_vias {inst pin_layer_name} {
+  set tech [ord::get_db_tech]
+  set cut_layer [[$tech findLayer $pin_layer_name] getUpperLayer]
+  set upper_layer [$cut_layer getUpperLayer]
+  set reach [$upper_layer getPitch]
+  set depth [expr {[$tech getDbUnitsPerMicron] / 10}]
+  set inst_box [$inst getBBox]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    lappend pins [$iterm getBBox]
+  }
+  if {[llength $pins] == 0} {
+    error "floorplan: [$inst getName] has no signal pins"
+  }
+  set x_low [tcl::mathfunc::min {*}[lmap box $pins { $box xMin }]]
+  set x_high [tcl::mathfunc::max {*}[lmap box $pins { $box xMax }]]
+  set y_low [tcl::mathfunc::min {*}[lmap box $pins { $box yMin }]]
+  set y_high [tcl::mathfunc::max {*}[lmap box $pins { $box yMax }]]
+  if {$x_low == [$inst_box xMin] && $x_high - $x_low < $depth} {
+    set x1 [expr {$x_low - $reach}]
+    set x2 [expr {$x_low + $depth}]
+  } elseif {$x_high == [$inst_box xMax] && $x_high - $x_low < $depth} {
+    set x1 [expr {$x_high - $depth}]
+    set x2 [expr {$x_high + $reach}]
+  } else {
+    error "floorplan: the pins of [$inst getName] are not on one side edge"
+  }
+  odb::dbObstruction_create [ord::get_db_block] $cut_layer $x1 [expr {$y_low - $reach}] $x2 [expr {$y_high + $reach}]
+}
