@@ -1,3 +1,3 @@
 #!/bin/sh
 set -eu
-exec poppy sim --top arlb_tb "$@"
+exec poppy sim --top "${SIM_TOP:-arlb_tb}" "$@"

@@ -9,3 +9,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # Place and route: one Tcl script a stage, from the repository root
 PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
+
+# Equivalence: tools/equiv.sh NETLIST NAME [--scan]
+EQUIV_RUN = tools/equiv.sh
+
+# KLayout's Python, for the GDS checks
+PYTHON_EXE ?= /opt/eda/bin/python3
