@@ -15,7 +15,7 @@ FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/li
                flow/lib/vt.tcl flow/lib/eco.tcl $(TECH) $(FUNC_SDC)
 
 .PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
-        routed-picture clean
+        routed-picture checks check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean
 
 all: place picture check-floorplan
 
@@ -97,13 +97,50 @@ check-floorplan: place
 check-route: route
 	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route.summary.rpt signoff/pending
 
+# OWN CHECKS ON THE FINAL LAYOUT
+CHECKS     := $(BUILD)/checks
+LAYOUT     ?= $(FLOW_DIR)/6_final.odb
+LAYOUT_DEF ?= $(basename $(LAYOUT)).def
+LAYOUT_NET := $(CHECKS)/netlist/$(notdir $(basename $(LAYOUT))).v
+GDS        ?= $(FLOW_DIR)/6_final.gds
+
+checks: check-scan check-clock check-vt check-gds equiv-layout
+
+$(LAYOUT_NET): $(LAYOUT)
+	mkdir -p $(CHECKS)/netlist
+	LAYOUT=$(LAYOUT) NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(CHECKS)/write_netlist.log 2>&1 \
+	  || { tail -n 5 $(CHECKS)/write_netlist.log; exit 1; }
+
+check-scan: $(LAYOUT_NET)
+	scripts/scan_shift $(LAYOUT_NET)
+
+check-clock: $(LAYOUT)
+	mkdir -p $(CHECKS)
+	LAYOUT=$(LAYOUT) REPORT=$(CHECKS)/clock_report.txt $(PNR_RUN) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/clock_report.txt; exit $$status
+
+check-vt: $(LAYOUT)
+	scripts/vt_mix $(LAYOUT_DEF)
+
+check-gds: $(GDS)
+	$(PYTHON_EXE) scripts/gds_slvt $(GDS)
+
+equiv-synth: synth
+	$(EQUIV_RUN) $(SYNTH_DIR)/arlb.v synth
+
+equiv-layout: $(LAYOUT_NET)
+	$(EQUIV_RUN) $(LAYOUT_NET) layout --scan
+
 clean:
-	rm -rf $(BUILD)/tech $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(BUILD)/tech $(SYNTH_DIR) $(FLOW_DIR) $(CHECKS)
 
 # CONTINUOUS INTEGRATION
-# The flow runs through detailed routing, and check-route fails on router violations, unrouted nets or
-# negative slack that signoff/pending does not list.
+# The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on
+# router violations, unrouted nets or negative slack that signoff/pending does not list. The own checks
+# and the equivalence of the final netlist run on the final layout.
 ci:
-	signoff run signoff/arlb.toml --only lock,design,bench --out $(BUILD)/signoff/ci_bench
-	$(MAKE) check-floorplan check-route
+	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	sh tb/x_check.sh
+	$(MAKE) check-floorplan final
+	$(MAKE) checks
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early

@@ -1,0 +1,202 @@
+source build/tech/tech.tcl
+source flow/lib/common.tcl
+
+set max_insertion 380.0
+set max_skew 60.0
+set clocks {clk_core clk_link}
+set macro_clock_pins {clk rclk wclk}
+set sdc constraints/arlb_func.sdc
+
+# Lines go to the log and to the report file, which make shows.
+set report_file build/checks/clock_report.txt
+if {[info exists env(REPORT)]} { set report_file $env(REPORT) }
+file mkdir [file dirname $report_file]
+close [open $report_file w]
+
+proc say {text} {
+  puts $text
+  set report [open $::report_file a]
+  puts $report $text
+  close $report
+}
+
+proc fail_now {text} {
+  say "clock_report: FAIL $text"
+  exit 1
+}
+
+proc late_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} { fail_now "no clock arrival at [get_full_name $pin]" }
+  return $arrival
+}
+
+# LAYOUT
+if {[info exists env(LAYOUT)]} {
+  set layout $env(LAYOUT)
+} else {
+  set layout ""
+  foreach stage {6_final 5_route 4_cts} {
+    if {[file exists build/flow/arlb/$stage.odb]} {
+      set layout build/flow/arlb/$stage.odb
+      break
+    }
+  }
+}
+if {$layout eq ""} {
+  fail_now "no clocked layout (set LAYOUT to a 4_cts or later database or DEF)"
+}
+if {![file exists $layout]} {
+  fail_now "no layout $layout"
+}
+
+read_libraries SS
+if {[file extension $layout] eq ".def"} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  if {[catch {read_def $layout} message]} { fail_now "$layout: $message" }
+} elseif {[catch {read_db $layout} message]} {
+  fail_now "$layout: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL"} { fail_now "$layout holds no design" }
+
+# TIMING
+# Propagated clocks at SS without the OCV derates, which belong to the timing sign-off.
+set ::clock_tree_built 1
+setup_timing $sdc
+set_propagated_clock [all_clocks]
+foreach early_late {-early -late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate $early_late $kind 1.0
+  }
+  set_timing_derate $early_late -cell_delay 1.0 [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+}
+
+# PARASITICS
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set spef [file rootname $layout].spef
+if {[info exists env(SPEF)]} {
+  set spef $env(SPEF)
+}
+if {[file exists $spef]} {
+  if {[catch {read_spef $spef} message]} { fail_now "$spef: $message" }
+  set parasitics "SPEF $spef"
+} elseif {[info exists env(SPEF)]} {
+  fail_now "no SPEF $spef"
+} elseif {$routed} {
+  # The timer takes extracted parasitics only through a SPEF file.
+  set spef build/checks/[file rootname [file tail $layout]].spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set parasitics "extracted from the routed wires into $spef"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+# CLOCK TREE
+# A clock port that still drives its sinks directly has no tree.
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  set fanout [llength [$net getITerms]]
+  if {$fanout > 8} { fail_now "no tree below $clock, whose port drives $fanout pins" }
+}
+
+set falling [all_registers -fall_clock [all_clocks] -edge_triggered]
+if {[llength $falling] > 0} {
+  fail_now "[llength $falling] registers on a falling edge, such as [get_full_name [lindex $falling 0]], are not measured"
+}
+
+# SINKS
+# Every sink is taken at the late arrival of its rising edge.
+set macros [get_cells -filter "is_memory"]
+set macro_count [llength [find_macros *]]
+if {[llength $macros] != $macro_count} {
+  fail_now "[llength $macros] macros have a timing view, $macro_count are placed"
+}
+set macro_pins {}
+foreach cell $macros {
+  foreach name $macro_clock_pins {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin]} { lappend macro_pins [get_full_name $pin] }
+  }
+}
+
+set owner [dict create]
+foreach clock $clocks {
+  foreach group {flops macros} { set arrivals($clock,$group) {} }
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_memory]} continue
+    set name [get_full_name $pin]
+    if {[dict exists $owner $name]} {
+      fail_now "$name is reached by [dict get $owner $name] and $clock"
+    }
+    dict set owner $name $clock
+    lappend arrivals($clock,flops) [list [late_arrival $pin] $name]
+  }
+}
+
+# A write clock pin has check arcs only, so macros are found by their pins rather than as registers.
+foreach name $macro_pins {
+  set pin [get_pins $name]
+  set reaching [lmap clock [get_property $pin clocks] { get_name $clock }]
+  if {[llength $reaching] != 1 || [lindex $reaching 0] ni $clocks} {
+    fail_now "macro clock pin $name is reached by [llength $reaching] clocks ($reaching)"
+  }
+  lappend arrivals([lindex $reaching 0],macros) [list [late_arrival $pin] $name]
+}
+
+# REPORT
+say "clock_report: $layout, SS, propagated clocks, $parasitics"
+say [format "  %-9s %-7s %6s %8s %8s %8s %8s" clock group sinks min max mean skew]
+set failures {}
+foreach clock $clocks {
+  foreach group {flops macros all} {
+    if {$group eq "all"} {
+      set list [concat $arrivals($clock,flops) $arrivals($clock,macros)]
+    } else {
+      set list $arrivals($clock,$group)
+    }
+    if {[llength $list] == 0} {
+      if {$group eq "flops"} { lappend failures "$clock reaches no flop" }
+      continue
+    }
+    set sorted [lsort -real -index 0 $list]
+    lassign [lindex $sorted 0] low low_pin
+    lassign [lindex $sorted end] high high_pin
+    set sum 0.0
+    foreach entry $list { set sum [expr {$sum + [lindex $entry 0]}] }
+    set skew [expr {$high - $low}]
+    say [format "  %-9s %-7s %6d %8.1f %8.1f %8.1f %8.1f" $clock $group [llength $list] $low $high \
+      [expr {$sum / [llength $list]}] $skew]
+    if {$group ne "all"} {
+      say "      earliest $low_pin"
+      say "      latest   $high_pin"
+    }
+    if {$high > $max_insertion} {
+      lappend failures [format "%s %s insertion %.1f ps over %.0f ps at %s" $clock $group $high $max_insertion $high_pin]
+    }
+    if {$skew > $max_skew} {
+      lappend failures [format "%s %s skew %.1f ps over %.0f ps (%s to %s)" $clock $group $skew $max_skew \
+        $low_pin $high_pin]
+    }
+  }
+}
+say "  limits: insertion $max_insertion ps, skew $max_skew ps, for flops, macros and both together"
+
+foreach failure $failures {
+  say "clock_report: FAIL $failure"
+}
+if {[llength $failures] > 0} { exit 1 }
+say "clock_report: PASS"
