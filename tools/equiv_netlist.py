@@ -42,11 +42,19 @@ def main():
         text, removed = re.subn(r"^\s*assign\s+%s(\[\d+\])?\s*=.*;\s*\n" % REMOVED_PORT, "", text, flags=re.M)
         if declared != 1:
             raise SystemExit("equiv_netlist: %s declared %d times" % (REMOVED_PORT, declared))
+        # A port buffer that drove the port keeps its cell and drives an open wire instead.
+        text, opened = re.subn(r"\.(\w+)\(\s*%s\[(\d+)\]\s*\)" % REMOVED_PORT, r".\1(%s_open_\2)" % REMOVED_PORT, text)
+        if opened:
+            bits = sorted(set(re.findall(r"%s_open_(\d+)" % REMOVED_PORT, text)), key=int)
+            wires = "".join("  wire %s_open_%s;\n" % (REMOVED_PORT, bit) for bit in bits)
+            end = text.index(";", header.start()) + 1
+            text = text[:end] + "\n" + wires + text[end:]
+            removed += opened
         if re.search(r"\b%s\b" % REMOVED_PORT, text):
             raise SystemExit("equiv_netlist: %s still drives or loads a cell pin" % REMOVED_PORT)
 
     open(target, "w").write(text)
-    print("equiv_netlist: %d physical-only cells dropped, %d scan output assignments removed" % (dropped, removed))
+    print("equiv_netlist: %d physical-only cells dropped, %d scan output connections removed" % (dropped, removed))
 
 
 main()
