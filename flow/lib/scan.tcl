@@ -100,19 +100,40 @@ proc output_net {block inst pin} {
   return $net
 }
 
-# The RTL ties scan_out low. The tie cell goes once the port is moved to the chain.
+# The RTL ties scan_out low, and the port buffer drives the port from the tie cell. The chain's last flop
+# takes the buffer's input, so the port keeps its buffer, and the tie cell goes.
 proc connect_output_port {block name net} {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] > 0} return
-  set drivers {}
-  foreach iterm [$old getITerms] {
-    if {![$iterm isOutputSignal]} return
-    lappend drivers [$iterm getInst]
+  set buffer NULL
+  if {$old ne "NULL"} {
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
   }
-  odb::dbNet_destroy $old
+  if {$buffer eq "NULL"} {
+    error "scan: $name has no port buffer"
+  }
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} { set input $iterm }
+  }
+  set tie_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  if {$tie_net eq "NULL" || [llength [$tie_net getBTerms]] > 0} return
+  set loads 0
+  set drivers {}
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} return
+  odb::dbNet_destroy $tie_net
   foreach inst $drivers {
     if {[string match TIE* [[$inst getMaster] getName]]} {
       odb::dbInst_destroy $inst
