@@ -404,7 +404,10 @@ Output lanes
 
 Latency
     A route descriptor accepted into an empty block, with both ``dec_ready`` high, no notification or sweep step
-    pending and an open window, is presented on ``dec_valid`` seven cycles after the edge that accepted it.
+    pending and an open window, is presented on ``dec_valid`` seven cycles after the edge that accepted it. A
+    pair of route descriptors accepted together leaves in seven cycles as well, or in eight when its two
+    messages differ and share a sequence bank (``message[2:0] ^ message[5:3]`` equal), since that bank serves
+    them one after the other.
 
 Throughput
     With two route descriptors offered every cycle, one notification every 32 cycles, the default sweep interval,
@@ -441,7 +444,8 @@ Config write and registers
     A config write of a register takes effect before any descriptor accepted after it is costed, and after every
     descriptor accepted before it. A config read of a register returns its value when the read is processed:
     for ``INFLIGHT`` and statistics counters, events of descriptors and acknowledgments still in flight within a
-    few cycles of the read may or may not be included.
+    few cycles of the read may or may not be included. A read sees every decision issued at least six issue
+    edges before it, so at most the twelve route descriptors processed just ahead of it can be missing.
 
 Config read of a path entry
     It returns the entry as a route descriptor accepted in the same cycle would see it.
@@ -476,6 +480,8 @@ Both resets are asynchronous to assert and are released inside the block in step
        descriptor traffic go on.
    * - ``rst_link_n`` released
      - ``lnk_cong_ready`` and ``lnk_ack_ready`` rise within four link cycles, unless the core is in reset.
+       These four cycles bound the reset's own hold: a ready whose FIFO is still full of words accepted before
+       the reset stays low until the core has read one.
 
 No port accepts a transfer while the logic behind it is in reset, since each ready falls as soon as its reset is
 asserted. A transfer at a clock edge less than 100 ps after a reset falls is outside these rules.
