@@ -15,7 +15,7 @@ FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/li
                flow/lib/vt.tcl flow/lib/eco.tcl $(TECH) $(FUNC_SDC)
 
 .PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
-        routed-picture checks check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean
+        routed-picture views checks check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean
 
 all: place picture check-floorplan
 
@@ -69,7 +69,17 @@ eco: vt
 	  -- $(PNR_RUN) flow/arlb/eco.tcl
 	python3 flow/check_route.py $(FLOW_DIR)/reports/6_2_eco.summary.rpt signoff/pending
 
-final: gds routed-picture
+final: gds routed-picture views
+
+# HAND-OFF VIEWS
+# One session for each corner's timing view.
+views: gds
+	@for corner in SS TT FF; do \
+	  $(STAGE) $(FLOW_DIR)/views_$$corner.stamp $(FLOW_DIR)/views_$$corner.log \
+	    -i flow/arlb/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
+	    -o $(FLOW_DIR)/views/arlb_$$corner.lib \
+	    -- env VIEW_CORNER=$$corner $(PNR_RUN) flow/arlb/views.tcl || exit 1; \
+	done
 
 gds: eco
 	@$(STAGE) $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.log \

@@ -18,6 +18,10 @@ set macro_total [macro_area]
 set core_area [expr {($cell_area + $macro_total) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect) / 0.27) * 0.27}]
 set core_width [expr {round($core_height * $aspect / 0.054) * 0.054}]
+
+# The outline is held at its RTL freeze size from then on.
+puts [format "floorplan: outline at %.0f%% would be %.3f x %.3f um" [expr {100 * $utilization}] $core_width $core_height]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \

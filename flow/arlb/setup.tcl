@@ -17,6 +17,7 @@ source flow/lib/eco.tcl
 # FLOORPLAN
 set utilization 0.62
 set aspect 1.3
+set frozen_core {204.66 157.41}  ;# um, the outline that 62% gave the netlist at RTL freeze
 set core_margin 1.08           ;# die edge to core, room for the pins
 set macro_halo 1.08            ;# rows are cut this far around every macro
 set pair_channel 10.152        ;# between the pins of a facing path bank pair
