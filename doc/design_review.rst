@@ -30,7 +30,7 @@ Plan review
      - critical
      - The sequence request is sent at E3, once the forwarded valid bits are known, and only if a candidate is
        valid. Assembly moved to E7, for a latency of seven cycles.
-     - ``nopath`` (an invalid group, then 40 descriptors of one message), pipeline model
+     - ``window`` (an invalid group, then 40 descriptors of one message), pipeline model
    * - R2
      - Message 7 has sequences 0 to 31 in flight. Its acknowledgment is accepted just before ``rst_link_n``
        falls, and the link reset cleared the FIFO. The next descriptor of message 7 waits for an acknowledgment
@@ -52,7 +52,7 @@ Plan review
      - critical
      - No register after issue stalls. Read registers always load in the cycle after the read, and the pair
        queue absorbs later waits.
-     - ``writer``
+     - ``sweep`` (notifications and sweep steps against lookups and entry reads of other rows), ``random``
    * - R5
      - Two notifications arrive in consecutive link cycles. The writer takes the second about eight core
        cycles after its handshake, and lookups in between read the old cost. With eight queued the gap is about
@@ -68,7 +68,7 @@ Plan review
      - major
      - The 64-bit acknowledgment holds a window run and an independent path credit, each with its own valid
        bit.
-     - ``workload`` (coalesced runs, per-path credits), ``acks``
+     - ``workload`` (coalesced runs, per-path credits), ``inflight``
    * - R7
      - Sequences 10 to 13 of message 4 are in flight on path 2 with 4 KB. A duplicate acknowledgment of 10 and
        11 returned 2 KB again, so the counter read zero with 2 KB in flight. A duplicate inside the window was
@@ -76,7 +76,7 @@ Plan review
      - major
      - With credits apart from runs, a duplicate run returns no bytes. Run bits outside the window or already
        clear change nothing and are counted. Credits saturate at zero and count an underflow.
-     - ``acks`` (duplicate, late and beyond-next runs, an oversized credit)
+     - ``window`` (duplicate, late and beyond-next runs, an oversized credit), ``inflight``
    * - R8
      - Packets of message 40 fill both slots every cycle. Both requests hit one bank, which does one
        read-modify-write a cycle, and the block settles at 1.0 decisions per cycle.
@@ -119,7 +119,7 @@ Second review
        lookup used the stale valid bit of its read.
      - critical
      - Forwarding by field. Each field comes from the newest pending write that sets it.
-     - ``config``
+     - ``visibility`` (a write of ``valid = 0``, then a notification of the same entry)
    * - 2
      - In-band config writes of path entries were not ordered with the routes around them. A route accepted
        after a write that disables its path could still choose that path.
@@ -127,7 +127,8 @@ Second review
      - A config write waits until older lookups have passed the forwarding stage, and is handed to the table
        writer, and so is pending, before any younger descriptor issues. Config descriptors are processed
        alone.
-     - ``config``
+     - ``regmap`` (two writes in one transfer, then a route; a route before a write in one transfer),
+       ``backpressure``
    * - 3
      - Sequence word forwarding covered only the next cycle, while the write lands later. A read-modify-write
        of the same message two cycles after another read the old word and gave a number twice.

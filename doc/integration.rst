@@ -119,7 +119,10 @@ Each chain stays inside one clock domain. ``scan_en`` drives the test enable of 
 registers shift, and it must be held low in functional mode. Shift runs at 100 MHz, with a 4 ns budget on the
 scan ports.
 
-The length of each chain will be entered here after scan insertion.
+Chains are stitched by location after global placement. In the routed block the core chains hold 799 or 800
+flops each (12,793 in all) and the link chain 672. The SDFH flops have only an inverted output, so seven core
+chains (0, 2, 4, 6, 9, 11 and 13) deliver their pattern inverted at ``scan_out``. Every ``scan_out`` leaves
+through a port buffer.
 
 Power
 -----

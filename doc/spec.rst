@@ -12,8 +12,11 @@ The block is one flat level, ``arlb``, in ASAP7 with RVT and LVT cells only. It 
 sequence banks and about 75,000 placed cells (estimate). We keep it flat because that size fits one sign-off
 level, and because the lanes, the sequence unit and the table writer exchange wide buses each cycle.
 
-The cell count of the first full-size synthesis, and the ``LANES`` value chosen from it, will be entered here
-once that run exists.
+The first full-size synthesis gave 52,918 cells, and the frozen RTL gives 53,565 (13,490 registers). Taps,
+the scan swap, the clock tree and repair bring the routed block to 61,945 standard cells. ``LANES = 2``, the
+top of the accepted range, comes nearest the estimate of 75,000 placed cells, so it is kept. The block stays
+below the estimate because the path tables and sequence state sit in the twenty SRAMs and the lanes share
+one sequence unit. Nothing was padded or cut to approach the estimate.
 
 Port-level behaviour is specified in *Interface*, and the unit boundaries in *Microarchitecture*. This page
 gives the design behind them and its budgets.
@@ -171,7 +174,28 @@ The read registers stand beside the macros and the candidate registers at the la
 carries each path's 16-bit entry across the lane and also holds the forwarding compare. The argmin may spread
 over E5 and E6 if timing needs it.
 
-The setup and hold slack of each stage after the first full-size placement will be entered here.
+The table below gives the worst slack of each layout stage at SS with 5% OCV, in the ``func`` mode, from the
+flow's own reports of the frozen RTL (placement with ideal clocks, later stages with the tree and, after
+routing, extracted parasitics). Hold is repaired at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - Placement
+     - -20.4
+     - +12.1
+   * - Clock tree
+     - +9.9
+     - +10.0
+   * - Routing and final
+     - +20.0
+     - +9.4 (FF)
+
+Sign-off's own extraction gives +29.3 ps of setup and +8.9 ps of hold over both modes and all three
+corners (run record in ``runs/``).
 
 The pair queue holds ``PAIR_SLOTS`` = 16 pairs, and its credits count each pair from issue to the output skids.
 An uncontended pair stays six cycles (E1 to E7), so ten slots are left to ride out late sequence results before
@@ -446,7 +470,9 @@ The outline is a rectangle 1.3 times as wide as it is tall, sized for 62% utiliz
    * - Core at 1.3:1, rounded
      - 195 x 150 um (29,250 um2, 62.1%)
 
-The real cell area comes from the first synthesis, and the outline is fixed at RTL freeze.
+The real cell area comes from synthesis. At RTL freeze the netlist holds 9,274 um2 of cells after the scan
+swap, which with the macros (10,674 um2) at 62% gives a core of 204.66 x 157.41 um (aspect 1.300) and a
+die of 206.82 x 159.57 um, or 33,002 um2. This outline is held from RTL freeze on.
 
 - Lane 0's six path banks lie along the south edge and lane 1's along the north edge, below a 12 um strip that
   holds the link FIFOs and the table writer. Each row is three facing pairs, one macro of each pair mirrored
@@ -599,5 +625,13 @@ DRC and LVS. The project measures the rest with scripts of its own.
    * - Four-state simulation
      - no control output (``desc_ready``, ``dec_valid``, ``lnk_cong_ready``, ``lnk_ack_ready``) is unknown
        after reset
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9703a4b, the last commit that changed ``rtl/``. The whole sign-off run on the
+routed block found nothing in it to change. The outline recorded under Floorplan (core 204.66 x 157.41 um,
+die 206.82 x 159.57 um, 33,002 um2) is held from then on. A later RTL change needs a reason from a report, a
+review or a failing test, stated in its commit.
 
 .. include:: units/bench.rst
