@@ -44,13 +44,62 @@ Runs
      - 0
      - 72
      - not read
+   * - route with the pin-edge obstruction, SS only
+     - detailed route
+     - +20.7
+     - 0
+     - +13.1 (SS), -8.9 at FF in sign-off
+     - 0
+     - 0
+     - 10,037
+   * - route with SS and FF hold repair
+     - final and GDS
+     - +23.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 10,094
+   * - final with scan port buffers (signed off)
+     - final and GDS
+     - +20.0
+     - 0
+     - +9.4 (FF)
+     - 1 edge, one track over adjusted capacity
+     - 0
+     - 10,108
 
 The first placed runs missed the clock inside the sequence unit (about 30 gate levels from the stage-3
 result flags into the queue counters). Setup repair after placement took the worst slack to -24.2 ps, and
-the current settings reach +7.2 ps with ideal clocks.
+later settings reached +7.2 ps with ideal clocks. With the frozen RTL and the final flow, placement reads
+-20.4 ps (TNS -124.2 ps), within the -48 ps aimed at, and the tree's repair closes it (+9.9 ps).
 
-Detailed routing ends with 72 router violations, all at the register-file pin edges, whose pins stand
-0.144 um apart. Placing the macros with their own placement command fixed pins without access points, and a
-half-track shift of the macros took the count from 1,161 to 68. This is still open.
+Detailed routing of the first tree ended with 72 router violations, later 340, at the register-file pin
+edges. The record ``route_closure.rst`` gives cause and fix: a V4 obstruction over every macro's pin edge
+keeps the pins on M4, and the routes are clean since. Hold is repaired at SS and FF from the tree on, after
+sign-off found -8.9 ps of hold at FF on the first clean route.
 
-``placed.png`` is the placed layout of the current settings.
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Verdict
+     - Record
+   * - whole run, before the pin fix
+     - 5_route with 340 router violations, no GDS
+     - FAIL (bench runs, structure, grid, routing, hold at FF, no GDS)
+     - ``signoff/whole1_route_first.txt``
+   * - whole run
+     - 6_final of the clean route with SS and FF hold repair
+     - all checks passed but record (not yet written)
+     - not committed; the next run repeats it
+   * - whole run, recorded
+     - 6_final with scan port buffers
+     - SIGNOFF PASS
+     - ``signoff/whole3_signoff_pass.txt``, ``signoff.csv``
+
+``placed.png`` is the placed layout of an earlier run, and ``routed.png`` the signed-off routed layout.
