@@ -53,6 +53,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 50          ;# ps, against the 60 ps limit
 set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L  ;# a macro clock pin loads about ten flops' worth
 set hold_margin 10             ;# ps
 
 # ROUTING

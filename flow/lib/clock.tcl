@@ -49,7 +49,7 @@ proc attach_macro_clocks {detached} {
     set parent [[$leaf_buffer findITerm A] getNet]
     set block [ord::get_db_block]
     set index [incr ::macro_clock_buffers]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_macro_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::macro_clock_buffer] "clkbuf_macro_$index"]
     set net [odb::dbNet_create $block "clknet_macro_$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
