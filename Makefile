@@ -151,6 +151,7 @@ clean:
 ci:
 	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
 	sh tb/x_check.sh
+	sh tb/sim_runs.sh
 	$(MAKE) check-floorplan final
 	$(MAKE) checks
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early
