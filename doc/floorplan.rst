@@ -11,8 +11,10 @@ Outline
 Utilization counts the standard cells after the scan swap plus the macros (10,674 um2), over the core area.
 Taps are left out, because they are placed after the outline is fixed. The core height is the square root of
 the core area over 1.3, rounded to a row (0.27 um), and the width is 1.3 times the height, rounded to a site
-(0.054 um). The die adds 1.08 um on each side for the pins. The first synthesis of the full RTL gives
-8,129 um2 of cells, and 9,364 um2 after the scan swap, so the core is 204.98 by 157.68 um.
+(0.054 um). The die adds 1.08 um on each side for the pins. The first synthesis of the full RTL gave
+8,129 um2 of cells, and 9,364 um2 after the scan swap, for a core of 204.98 by 157.68 um. The frozen RTL
+gives 9,274 um2 after the scan swap, so the core is 204.66 by 157.41 um. That outline is held from RTL freeze
+on, and the floorplan script prints the outline that 62% would give beside it.
 
 Width budget
 ------------
