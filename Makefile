@@ -67,7 +67,7 @@ eco: vt
 	  -i flow/arlb/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_1_vt.odb \
 	  -o $(FLOW_DIR)/6_2_eco.odb $(FLOW_DIR)/6_2_eco.def $(FLOW_DIR)/reports/6_2_eco.summary.rpt \
 	  -- $(PNR_RUN) flow/arlb/eco.tcl
-	python3 flow/check_route.py $(FLOW_DIR)/reports/6_2_eco.summary.rpt signoff/pending
+	python3 flow/check_route.py $(FLOW_DIR)/reports/6_2_eco.summary.rpt tb/pending
 
 final: gds routed-picture views
 
@@ -105,7 +105,7 @@ check-floorplan: place
 	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def
 
 check-route: route
-	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route.summary.rpt signoff/pending
+	python3 flow/check_route.py $(FLOW_DIR)/reports/5_route.summary.rpt tb/pending
 
 # OWN CHECKS ON THE FINAL LAYOUT
 CHECKS     := $(BUILD)/checks
@@ -146,7 +146,7 @@ clean:
 
 # CONTINUOUS INTEGRATION
 # The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on
-# router violations, unrouted nets or negative slack that signoff/pending does not list. The own checks
+# router violations, unrouted nets or negative slack that tb/pending does not list. The own checks
 # and the equivalence of the final netlist run on the final layout.
 ci:
 	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
