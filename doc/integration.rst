@@ -133,7 +133,7 @@ The grid ends in an M8 and M9 mesh, fed from the chip's bump sites on M9. The su
 We ask for bump sites at a pitch of at most 32 um on each rail over the block. This pitch is an estimate,
 derived in *Trelleborg-ARLB design specification*, section Power grid and static IR drop, from the SRAMs'
 Liberty power at the highest reachable load of the sequence banks. The sign-off run on the workload activity,
-fed at this pitch with each SRAM counted at 3 mW or more, gives a static drop of 1.05% (7.4 mV) at 84.97 mW.
+fed at this pitch with each SRAM counted at 3 mW or more, gives a static drop of 1.04% (7.3 mV) at 85.0 mW.
 We keep the 32 um request, because the workload does not hold the sequence banks at their highest load.
 
 The static drop inside the block is at most 3% per rail, measured from its bump sites down to the cells. The
@@ -169,4 +169,4 @@ Sign-off status
 
 The routed block passes the whole sign-off run in both modes at every corner (record in ``runs/``). What is
 weak or not judged there is listed in the README under what is open, among it the typical-only SRAM timing
-views and the 8.5 ps of hold margin at FF.
+views and the 6.0 ps of hold margin at FF.

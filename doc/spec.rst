@@ -13,7 +13,7 @@ sequence banks and about 75,000 placed cells (estimate). We keep it flat because
 level, and because the lanes, the sequence unit and the table writer exchange wide buses each cycle.
 
 The first full-size synthesis gave 52,918 cells, and the frozen RTL gives 53,565 (13,490 registers). Taps,
-the scan swap, the clock tree and repair bring the routed block to 61,945 standard cells. ``LANES = 2``, the
+the scan swap, the clock tree and repair bring the routed block to 61,621 standard cells. ``LANES = 2``, the
 top of the accepted range, comes nearest the estimate of 75,000 placed cells, so it is kept. The block stays
 below the estimate because the path tables and sequence state sit in the twenty SRAMs and the lanes share
 one sequence unit. Nothing was padded or cut to approach the estimate.
@@ -188,13 +188,13 @@ routing, extracted parasitics). Hold is repaired at SS and FF.
      - -20.4
      - +12.1
    * - Clock tree
-     - +9.9
+     - +21.2
      - +10.0
    * - Routing and final
-     - +20.0
-     - +9.4 (FF)
+     - +20.7
+     - +6.8 (FF)
 
-Sign-off's own extraction gives +29.3 ps of setup and +8.9 ps of hold over both modes and all three
+Sign-off's own extraction gives +24.9 ps of setup and +6.0 ps of hold over both modes and all three
 corners (run record in ``runs/``).
 
 The pair queue holds ``PAIR_SLOTS`` = 16 pairs, and its credits count each pair from issue to the output skids.

@@ -60,7 +60,7 @@ Runs
      - 0
      - 0
      - 10,094
-   * - final with scan port buffers (signed off)
+   * - final with scan port buffers
      - final and GDS
      - +20.0
      - 0
@@ -68,6 +68,14 @@ Runs
      - 1 edge, one track over adjusted capacity
      - 0
      - 10,108
+   * - final with BUFx12f macro clock buffers (signed off)
+     - final and GDS
+     - +20.7
+     - 0
+     - +6.8 (FF)
+     - 1 edge, one track over adjusted capacity
+     - 0
+     - 10,067
 
 The first placed runs missed the clock inside the sequence unit (about 30 gate levels from the stage-3
 result flags into the queue counters). Setup repair after placement took the worst slack to -24.2 ps, and
@@ -100,6 +108,31 @@ Sign-off runs
    * - whole run, recorded
      - 6_final with scan port buffers
      - SIGNOFF PASS
-     - ``signoff/whole3_signoff_pass.txt``, ``signoff.csv``
+     - ``signoff/whole3_signoff_pass.txt``
+   * - whole run, recorded, at c1b11a4
+     - 6_final with BUFx12f macro clock buffers
+     - SIGNOFF PASS
+     - ``signoff/whole4_signoff_pass.txt``, ``signoff.csv``
+
+The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
+20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'
+mean. Flops and macros together then spanned 60.0 ps at SS, the whole window. With BUFx12f they span
+27.6 ps; setup at sign-off moved from +26.9 to +24.9 ps and hold at FF from +8.5 to +6.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock buffer
+     - Flops (ps)
+     - Macros (ps)
+     - Span of both (ps)
+   * - BUFx4
+     - 232.1 to 261.4
+     - 242.9 to 292.1
+     - 60.0
+   * - BUFx12f
+     - 233.4 to 261.0
+     - 243.0 to 260.6
+     - 27.6
 
 ``placed.png`` is the placed layout of an earlier run, and ``routed.png`` the signed-off routed layout.
