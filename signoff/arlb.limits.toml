@@ -89,3 +89,7 @@ min = 1.8
 [[goal]]
 figure = "bench_latency_cycles"        # acceptance to decorated output, without contention
 max = 8
+
+[[goal]]
+figure = "die_area_um2"                # outline fixed at RTL freeze: die 206.82 x 159.57 um, 1.3:1 at 62%
+max = 33003
