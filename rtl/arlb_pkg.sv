@@ -105,13 +105,6 @@ package arlb_pkg;
     entry_t     entry;
   } pend_t;
 
-  // Sequence window word
-  typedef struct packed {
-    logic [31:0] outstanding;
-    logic [15:0] oldest_seq;
-    logic [15:0] next_seq;
-  } window_t;
-
   function automatic logic [2:0] seq_bank(input logic [9:0] message);
     return message[2:0] ^ message[5:3];
   endfunction

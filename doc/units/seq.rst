@@ -10,8 +10,8 @@ message lives in exactly one of them.
 Stored word
 -----------
 
-We changed the stored format from the package's ``window_t``. The outstanding bits sit at absolute positions
-modulo 32, and ``oldest_seq`` is not stored.
+The stored word is not the plain window of outstanding bits, oldest and next sequence number.
+The outstanding bits sit at absolute positions modulo 32, and the oldest sequence number is not stored.
 
 .. list-table::
    :header-rows: 1
