@@ -46,7 +46,7 @@ set scan_chains_link 1
 set scan_excluded {*.meta*}   ;# first synchronizer stages stay plain flops
 
 # PLACEMENT
-set place_density 0.68
+set place_density 0.62
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
