@@ -58,7 +58,7 @@ while read -r args; do
     failed=$((failed + 1))
     printf 'FAIL  %-28s %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 'MISMATCH\|%Error' "$log" | cut -c1-160)"
   fi
-done < tb/runs.txt
+done < tests/cases/bench_runs.txt
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

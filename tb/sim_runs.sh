@@ -32,7 +32,7 @@ while read -r plusargs; do
     echo "FAIL  $name (exit $rc), see $log"
     failed=$((failed + 1))
   fi
-done < tb/runs.txt
+done < tests/cases/bench_runs.txt
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

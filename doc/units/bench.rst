@@ -17,10 +17,10 @@ uses no DPI and writes no files.
        statistics) and its own random generator
    * - ``tb/bench.f``
      - the bench files, for both simulators
-   * - ``tb/runs.txt``
+   * - ``tests/cases/bench_runs.txt``
      - the plusargs of each run
    * - ``tb/run_bench.sh``
-     - builds the bench in Verilator and runs every entry of ``tb/runs.txt``
+     - builds the bench in Verilator and runs every entry of ``tests/cases/bench_runs.txt``
    * - ``tb/x_check.sh``
      - runs ``+test=xcheck`` in the four-state simulator
    * - ``tb/pending``
@@ -283,7 +283,7 @@ Running
 -------
 
 ``tb/run_bench.sh`` builds the bench with the RTL (``rtl/arlb_pkg.sv``, the other ``rtl/*.sv`` and
-``tb/models/*.sv``), runs each entry of ``tb/runs.txt`` with ``+period_ns=0.952``, and prints one line per
+``tb/models/*.sv``), runs each entry of ``tests/cases/bench_runs.txt`` with ``+period_ns=0.952``, and prints one line per
 run and a final count. It exits non-zero on any failure. Names of runs given as arguments select a subset.
 ``tb/x_check.sh`` runs the four-state check. Both scripts write under ``build/tb/`` unless ``ARLB_TB_OUT``
 names another folder, and ``ARLB_RTL_F`` names another file list for the design. The simulator commands
