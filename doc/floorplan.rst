@@ -199,3 +199,22 @@ fails on any of these:
 - a signal layer above M7, or a supply mesh without M8 and M9,
 - a plain flop outside the exclusions, a chain that does not run from its ``scan_in`` to its
   ``scan_out``, core chains that differ by more than one flop, or a scan flop on no chain.
+
+The check was run on copies of the placed DEF with one fault each, and failed on every copy with the
+line below among others. ``make check-faults`` (``tests/check_faults.sh``) makes the same copies under
+``build/check_faults/`` and fails unless the check exits non-zero with that line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault in the placed DEF
+     - Failing line
+   * - path bank 0 of lane 0 turned from FN to N
+     - ``FAIL lane 0 banks face in pairs (N N FN N FN N)``
+   * - sequence bank 0 moved 2 um east
+     - ``FAIL macros where the floorplan put them: moved u_seq.g_bank[0].u_ram.u_macro``
+   * - ``desc_valid[0]`` moved to the east edge
+     - ``FAIL pins on the sides of the pin order: desc_valid[0]``
+   * - SI of ``u_pair_queue.slot_status[2][0]`` taken off its net
+     - ``FAIL chain 9 runs from scan_in to scan_out through 458 flops``

@@ -1,0 +1,200 @@
+#!/bin/sh
+set -u
+
+OUT=build/check_faults
+FLOW=build/flow/arlb
+NETLIST=build/checks/netlist/6_final.v
+PYTHON_EXE=${PYTHON_EXE:-/opt/eda/bin/python3}
+failed=0
+
+rm -rf "$OUT"
+mkdir -p "$OUT" || exit 1
+
+report() {
+  printf '%-28s %s\n' "$1" "$2"
+}
+
+# A copy counts only when its edit ran and changed something.
+planted() {
+  status=$1 name=$2 source=$3 copy=$4
+  if [ "$status" -eq 0 ] && [ -s "$copy" ] && ! cmp -s "$source" "$copy"; then
+    return 0
+  fi
+  report "$name" "FAIL, no bad copy of $source"
+  failed=1
+  return 1
+}
+
+# The check must exit non-zero and print its failing line.
+expect() {
+  name=$1 line=$2
+  shift 2
+  log=$OUT/$name.log
+  "$@" > "$log" 2>&1
+  status=$?
+  if [ $status -eq 0 ]; then
+    report "$name" "MISS, the check passed (see $log)"
+    failed=1
+  elif grep -q -e "$line" "$log"; then
+    report "$name" PASS
+  else
+    report "$name" "FAIL, exit $status without the expected line (see $log)"
+    failed=1
+  fi
+}
+
+# Points GDS instances of the top cell at another cell, made from the placed one where it is missing.
+edit_gds() {
+  "$PYTHON_EXE" - "$@" <<'EOF'
+import re
+import sys
+import klayout.db as db
+
+mode, source, copy = sys.argv[1:]
+layout = db.Layout()
+layout.read(source)
+top = layout.top_cell()
+logic = re.compile(r"^(?!FILLER|TAPCELL|DECAP)\w+_ASAP7_75t_R$")
+regular = [inst for inst in top.each_inst() if logic.match(inst.cell.name)]
+total = sum(1 for inst in top.each_inst() if re.match(r"^(?!FILLER|TAPCELL|DECAP)\w+_ASAP7_75t_(R|L)$", inst.cell.name))
+if mode == "slvt":
+    chosen, suffix = regular[:1], "SL"
+else:
+    chosen, suffix = regular[:len(regular) - int(0.295 * total)], "L"
+if not chosen:
+    sys.exit("no regular logic cell placed in " + source)
+for inst in chosen:
+    name = inst.cell.name[:-1] + suffix
+    target = layout.cell(name)
+    if target is None:
+        target = layout.create_cell(name)
+        target.copy_tree(inst.cell)
+    inst.cell_index = target.cell_index()
+layout.write(copy)
+EOF
+}
+
+# FLOORPLAN AND SCAN CHAINS
+copy=$OUT/turned_3_place.def
+sed '0,/fakeram_256x64 + FIXED ( [0-9]* [0-9]* ) FN ;/s/) FN ;/) N ;/' $FLOW/3_place.def > "$copy"
+planted $? floorplan_macro_turned $FLOW/3_place.def "$copy" &&
+  expect floorplan_macro_turned "FAIL lane [01] banks face in pairs" \
+    python3 flow/check_floorplan.py $FLOW/2_floorplan.def "$copy"
+
+copy=$OUT/moved_3_place.def
+awk '!done && $3 == "fakeregfile_128x64" && $5 == "FIXED" { $7 += 2000; done = 1 } { print }' \
+  $FLOW/3_place.def > "$copy"
+planted $? floorplan_macro_moved $FLOW/3_place.def "$copy" &&
+  expect floorplan_macro_moved "FAIL macros where the floorplan put them: moved" \
+    python3 flow/check_floorplan.py $FLOW/2_floorplan.def "$copy"
+
+# desc_valid[0] belongs on the west edge.
+copy=$OUT/pin_east_3_place.def
+awk '$1 == "DIEAREA" { east = $7 }
+     $2 == "desc_valid[0]" && $3 == "+" { pin = 1 }
+     pin && ($2 == "FIXED" || $2 == "PLACED") { $4 = east - 120; pin = 0 }
+     { print }' $FLOW/3_place.def > "$copy"
+planted $? floorplan_pin_wrong_edge $FLOW/3_place.def "$copy" &&
+  expect floorplan_pin_wrong_edge "FAIL pins on the sides of the pin order: desc_valid\[0\]" \
+    python3 flow/check_floorplan.py $FLOW/2_floorplan.def "$copy"
+
+# The first scan flop input in the nets section loses its connection.
+copy=$OUT/chain_cut_3_place.def
+sed '0,/ SI ) /s/( [^ ]* SI ) //' $FLOW/3_place.def > "$copy"
+planted $? floorplan_chain_cut $FLOW/3_place.def "$copy" &&
+  expect floorplan_chain_cut "FAIL chain [0-9]* runs from scan_in to scan_out" \
+    python3 flow/check_floorplan.py $FLOW/2_floorplan.def "$copy"
+
+# ROUTE SUMMARY
+pending=$OUT/pending
+: > "$pending"
+
+copy=$OUT/violations.summary.rpt
+sed 's/^router_violations .*/router_violations 3/' $FLOW/reports/5_route.summary.rpt > "$copy"
+planted $? route_violations $FLOW/reports/5_route.summary.rpt "$copy" &&
+  expect route_violations "router_violations 3, router violations not listed" \
+    python3 flow/check_route.py "$copy" "$pending"
+
+copy=$OUT/setup.summary.rpt
+sed 's/^setup_wns_ps .*/setup_wns_ps -12.5/' $FLOW/reports/5_route.summary.rpt > "$copy"
+planted $? route_setup_slack $FLOW/reports/5_route.summary.rpt "$copy" &&
+  expect route_setup_slack "setup_wns_ps -12.5, negative setup slack not listed" \
+    python3 flow/check_route.py "$copy" "$pending"
+
+copy=$OUT/unreadable.summary.rpt
+sed '$a router violations: 3' $FLOW/reports/5_route.summary.rpt > "$copy"
+planted $? route_unreadable_line $FLOW/reports/5_route.summary.rpt "$copy" &&
+  expect route_unreadable_line "unreadable line in .*: router violations: 3" \
+    python3 flow/check_route.py "$copy" "$pending"
+
+# SCAN SHIFT
+copy=$OUT/si_tied.v
+sed "0,/\.SI(/s/\.SI([^)]*)/.SI(1'b0)/" $NETLIST > "$copy"
+planted $? scan_si_tied_low $NETLIST "$copy" &&
+  expect scan_si_tied_low "FAIL chain [0-9]* is tied to 1'b0" scripts/scan_shift "$copy"
+
+# One flop takes its clock through an inverter, so its chain loses a stage that only the simulation sees.
+copy=$OUT/check_faults_falling_edge.v
+awk '/^ *wire / && !declared { print " wire fault_clock_n;"; declared = 1 }
+     /^ *SDFH/ && ++flops == 400 && match($0, /\.CLK\([^)]*\)/) {
+       clock = substr($0, RSTART + 5, RLENGTH - 6)
+       $0 = substr($0, 1, RSTART - 1) ".CLK(fault_clock_n)" substr($0, RSTART + RLENGTH)
+     }
+     /^endmodule/ { print " INVx1_ASAP7_75t_R fault_clock_inverter (.A(" clock "), .Y(fault_clock_n));" }
+     { print }' $NETLIST > "$copy"
+planted $? scan_falling_edge $NETLIST "$copy" &&
+  expect scan_falling_edge "scan_shift: FAIL chain [0-9]*: [0-9]* of 64 bits wrong" scripts/scan_shift "$copy"
+
+# CLOCK TREE
+# The limits are fixed in the script, so a copy takes a skew limit below the measured span.
+copy=$OUT/clock_report.tcl
+sed 's/^set max_skew 60.0$/set max_skew 20.0/' scripts/clock_report.tcl > "$copy"
+status=$?
+if [ -z "${PNR_RUN:-}" ]; then
+  report clock_skew_limit "FAIL, PNR_RUN is not set (run it through make check-faults)"
+  failed=1
+elif planted $status clock_skew_limit scripts/clock_report.tcl "$copy"; then
+  expect clock_skew_limit "clock_report: FAIL clk_core flops skew .* over 20 ps" \
+    env LAYOUT=$FLOW/6_final.odb REPORT=$OUT/clock_report.txt $PNR_RUN "$copy"
+fi
+
+# THRESHOLD VOLTAGES
+copy=$OUT/slvt_6_final.def
+sed '0,/ \(BUF\|INV\)[A-Za-z0-9]*_ASAP7_75t_[RL] /s/\( \(BUF\|INV\)[A-Za-z0-9]*_ASAP7_75t_\)[RL] /\1SL /' \
+  $FLOW/6_final.def > "$copy"
+planted $? vt_slvt_cell $FLOW/6_final.def "$copy" &&
+  expect vt_slvt_cell "vt_mix: FAIL 1 SLVT cells" scripts/vt_mix "$copy"
+
+# Regular cells become low threshold ones until 29.5% of the logic cells are left regular.
+copy=$OUT/low_rvt_6_final.def
+awk 'FNR == 1 { pass++ }
+     /^COMPONENTS / { inside = 1 }
+     /^END COMPONENTS/ { inside = 0 }
+     inside && $3 ~ /_ASAP7_75t_[RL]$/ && $3 !~ /^(FILLER|TAPCELL|DECAP)/ {
+       if (pass == 1) { total++; if ($3 ~ /_R$/) regular++ }
+       else if ($3 ~ /_R$/ && changed < regular - int(0.295 * total)) { sub(/_R$/, "_L", $3); changed++ }
+     }
+     pass == 2 { print }' $FLOW/6_final.def $FLOW/6_final.def > "$copy"
+planted $? vt_rvt_share $FLOW/6_final.def "$copy" &&
+  expect vt_rvt_share "vt_mix: FAIL RVT share 29.5% is below 30%" scripts/vt_mix "$copy"
+
+# GDS
+copy=$OUT/slvt_6_final.gds
+edit_gds slvt $FLOW/6_final.gds "$copy"
+planted $? gds_slvt_cell $FLOW/6_final.gds "$copy" &&
+  expect gds_slvt_cell "gds_slvt: FAIL 1 SLVT cells" "$PYTHON_EXE" scripts/gds_slvt "$copy"
+
+# RVT share under the floor
+copy=$OUT/low_rvt_6_final.gds
+edit_gds rvt_share $FLOW/6_final.gds "$copy"
+planted $? gds_rvt_share $FLOW/6_final.gds "$copy" &&
+  expect gds_rvt_share "gds_slvt: FAIL RVT share" "$PYTHON_EXE" scripts/gds_slvt "$copy"
+
+# POWER MESH
+copy=$OUT/no_m9_6_final.def
+sed '/^SPECIALNETS/,/^END SPECIALNETS/{/^ *NEW M9 [0-9]* + SHAPE STRIPE/d}' $FLOW/6_final.def > "$copy"
+planted $? bump_no_m9_mesh $FLOW/6_final.def "$copy" &&
+  expect bump_no_m9_mesh "bump_sources: no M9 straps of VDD" \
+    python3 signoff/bump_sources.py "$copy" --pitch 32
+
+exit $failed
