@@ -1,0 +1,60 @@
+IR drop with the sequence banks at full rate
+============================================
+
+The bump request of 32 um rested on a scaling from one measured case and on the argument that the workload
+does not hold the sequence banks at their highest load. These two runs measure the drop at that load.
+
+Configuration
+-------------
+
+``signoff/ir_cases.py`` writes each case from ``signoff/arlb.toml``, changing only the added power of
+``fakeregfile_128x64`` and, for the second case, the bump sites (``make ir-cases``). The sign-off
+configuration adds macro power to every instance of a macro kind, so the highest reachable load of the
+specification (two banks at full rate, a third at 86%, five at 3 mW, 31.6 mW in all) cannot be placed bank
+by bank. Every bank is taken at full rate instead. Each bank gets 4.403 mW on top of its workload power (5.8
+mW less the workload's lowest bank, 1.397 mW), so each draws at least 5.8 mW, and the eight draw 48.3 mW
+against the 31.6 mW that can be reached. This case bounds the reachable one from above.
+
+Both runs are ``signoff run --only ir`` on the layout of the whole sign-off run in ``runs/signoff/``, with
+the workload activity of that layout.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bump sites (VDD, VSS)
+     - VDD drop
+     - VSS drop
+     - Verdict
+   * - workload, 32 um (sign-off run)
+     - 30, 24
+     - 1.19%, 8.33 mV at ``clkbuf_leaf_99_clk_core`` (199.3, 46.2)
+     - 0.71%, 4.99 mV
+     - pass
+   * - every bank at full rate, 32 um
+     - 30, 24
+     - 1.67%, 11.7 mV at ``u_seq.g_bank[5]`` (193.5, 53.8)
+     - 1.05%, 7.37 mV at ``u_seq.g_bank[5]`` (193.5, 53.4)
+     - pass
+   * - every bank at full rate, 50 um
+     - 12, 12
+     - 2.06%, 14.4 mV at ``u_seq.g_bank[5]`` (193.5, 53.8)
+     - 3.14%, 22 mV at ``u_seq.g_bank[4]`` (193.5, 17.7)
+     - fail
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 558 s
+           fail drop/VSS: 3.1397 % (at most 3), 22 mV at u_seq.g_bank[4].u_ram.u_macro (193.46, 17.664)
+
+Reading
+-------
+
+At 32 um the bound leaves 1.3 points of the 3% limit. At 50 um the VSS drop at the foot of the east sequence
+column exceeds the limit under the bound. At that pitch the lowest row of VSS bump sites stands at y = 50 um,
+so the drop peaks at bank 4, whose worst point (17.7 um up) is fed from 32 um away. Whether the reachable
+load, 16.7 mW lighter, would pass at 50 um was not measured, since the configuration cannot give it bank by
+bank. We therefore keep the request at 32 um.
