@@ -15,7 +15,8 @@ FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/li
                flow/lib/vt.tcl flow/lib/eco.tcl $(TECH) $(FUNC_SDC)
 
 .PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
-        routed-picture views checks check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean
+        routed-picture views checks check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean \
+        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases
 
 all: place picture check-floorplan
 
@@ -72,14 +73,44 @@ eco: vt
 final: gds routed-picture views
 
 # HAND-OFF VIEWS
-# One session for each corner's timing view.
+# Each timing view takes a session of its own. Each written SDC is then read back at the same mode and
+# corner, and that check fails on a source line or on a name that matches nothing.
+VIEW_DIR     := $(FLOW_DIR)/views
+VIEW_INPUTS  := $(FLOW_COMMON) constraints/arlb_shift.sdc /opt/signoff/sdc.tcl $(FLOW_DIR)/6_final.odb
+TIMING_VIEWS := func_SS func_TT func_FF shift_SS shift_FF
+
 views: gds
-	@for corner in SS TT FF; do \
-	  $(STAGE) $(FLOW_DIR)/views_$$corner.stamp $(FLOW_DIR)/views_$$corner.log \
-	    -i flow/arlb/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
-	    -o $(FLOW_DIR)/views/arlb_$$corner.lib \
-	    -- env VIEW_CORNER=$$corner $(PNR_RUN) flow/arlb/views.tcl || exit 1; \
+	@$(STAGE) $(FLOW_DIR)/views_layout.stamp $(FLOW_DIR)/views_layout.log \
+	  -i flow/arlb/layout_views.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
+	  -o $(VIEW_DIR)/arlb.lef $(VIEW_DIR)/arlb_SS.spef $(VIEW_DIR)/arlb_TT.spef $(VIEW_DIR)/arlb_FF.spef \
+	  -- $(PNR_RUN) flow/arlb/layout_views.tcl
+	@for view in $(TIMING_VIEWS); do \
+	  $(STAGE) $(FLOW_DIR)/views_$$view.stamp $(FLOW_DIR)/views_$$view.log \
+	    -i flow/arlb/views.tcl $(VIEW_INPUTS) $(VIEW_DIR)/arlb_$${view#*_}.spef -o $(VIEW_DIR)/arlb_$$view.lib \
+	    -- env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(PNR_RUN) flow/arlb/views.tcl || exit 1; \
 	done
+	@for mode in func shift; do \
+	  $(STAGE) $(FLOW_DIR)/views_$${mode}_sdc.stamp $(FLOW_DIR)/views_$${mode}_sdc.log \
+	    -i flow/arlb/view_sdc.tcl $(VIEW_INPUTS) $(VIEW_DIR)/arlb_SS.spef \
+	    -o $(VIEW_DIR)/arlb_$$mode.sdc $(FLOW_DIR)/reports/views_sdc_$$mode.rpt \
+	    -- env VIEW_MODE=$$mode $(PNR_RUN) flow/arlb/view_sdc.tcl || exit 1; \
+	done
+	@for view in $(TIMING_VIEWS); do \
+	  $(STAGE) $(FLOW_DIR)/views_sdc_check_$$view.stamp $(FLOW_DIR)/views_sdc_check_$$view.log \
+	    -i flow/arlb/view_sdc_check.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/arlb_$${view%_*}.sdc \
+	       $(VIEW_DIR)/arlb_$${view#*_}.spef \
+	    -o $(FLOW_DIR)/reports/views_sdc_$$view.rpt \
+	    -- env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(PNR_RUN) flow/arlb/view_sdc_check.tcl || exit 1; \
+	done
+
+# HAND-OFF
+# One folder with the views and the reports of the final layout. Timing and drop reports are copied from
+# the sign-off run, which must have judged the same DEF and GDS.
+HANDOFF_DIR := $(BUILD)/handoff/arlb
+
+handoff: views check-clock
+	scripts/handoff --flow $(FLOW_DIR) --signoff $(BUILD)/signoff/arlb --clock-report $(BUILD)/checks/clock_report.txt \
+	  --clock-report-ff $(BUILD)/checks/clock_report_FF.txt --out $(HANDOFF_DIR)
 
 gds: eco
 	@$(STAGE) $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.log \
@@ -124,10 +155,13 @@ $(LAYOUT_NET): $(LAYOUT)
 check-scan: $(LAYOUT_NET)
 	scripts/scan_shift $(LAYOUT_NET)
 
+# The limits hold at SS. The FF report gives the chip's tree its fast-corner insertion.
 check-clock: $(LAYOUT)
 	mkdir -p $(CHECKS)
 	LAYOUT=$(LAYOUT) REPORT=$(CHECKS)/clock_report.txt $(PNR_RUN) scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1; \
-	  status=$$?; cat $(CHECKS)/clock_report.txt; exit $$status
+	  status=$$?; cat $(CHECKS)/clock_report.txt; [ $$status -eq 0 ]
+	CORNER=FF LAYOUT=$(LAYOUT) REPORT=$(CHECKS)/clock_report_FF.txt $(PNR_RUN) scripts/clock_report.tcl \
+	  > $(CHECKS)/clock_report_FF.log 2>&1; status=$$?; cat $(CHECKS)/clock_report_FF.txt; [ $$status -eq 0 ]
 
 check-vt: $(LAYOUT)
 	scripts/vt_mix $(LAYOUT_DEF)
@@ -141,8 +175,60 @@ equiv-synth: synth
 equiv-layout: $(LAYOUT_NET)
 	$(EQUIV_RUN) $(LAYOUT_NET) layout --scan
 
+# PIN ORDER
+# The tables in the integration notes and the pin list are generated from the final DEF.
+PIN_FILES := doc/pin_order.inc.rst doc/pin_list.txt
+
+pin-table: gds
+	scripts/pin_table $(FLOW_DIR)/6_final.def
+
+check-pin-table: pin-table
+	git diff --exit-code -- $(PIN_FILES)
+
+# FAULTS IN THE OWN CHECKS
+# Each own check is run once on a damaged copy of its input and must fail.
+check-faults: final $(LAYOUT_NET)
+	PNR_RUN="$(PNR_RUN)" PYTHON_EXE=$(PYTHON_EXE) sh tests/check_faults.sh
+
+# WORST PATHS AND IR CASES
+# Both read a whole sign-off run of the final layout: its parasitics, and its workload power.
+SIGNOFF_DIR := $(BUILD)/signoff/arlb
+
+worst-paths: $(LAYOUT)
+	mkdir -p $(CHECKS)/paths
+	for corner in SS FF; do \
+	  CORNER=$$corner MODE=func LAYOUT=$(LAYOUT) SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef \
+	    REPORT=$(CHECKS)/paths/func_$$corner.txt $(PNR_RUN) scripts/worst_paths.tcl > $(CHECKS)/paths/func_$$corner.log 2>&1 \
+	    || { tail -n 5 $(CHECKS)/paths/func_$$corner.log; exit 1; }; \
+	  cat $(CHECKS)/paths/func_$$corner.txt; \
+	done
+
+# The sequence banks at full rate, with bump sites at the requested 32 um and at the 50 um of the measured
+# case. The requested pitch must pass. The 50 um case is a comparison, so its verdict is printed and only a
+# run that cannot finish (exit above 1) stops make.
+SEQ_BANK_LOWEST_MW ?= 1.397
+
+ir-cases: gds
+	python3 signoff/ir_cases.py $(FLOW_DIR)/6_final.def --lowest-mw $(SEQ_BANK_LOWEST_MW) --out $(BUILD)/signoff_cases
+	signoff run $(BUILD)/signoff_cases/arlb_full32.toml --only ir -j 3 --out $(BUILD)/signoff/ir_full32
+	signoff run $(BUILD)/signoff_cases/arlb_full50.toml --only ir -j 3 --out $(BUILD)/signoff/ir_full50; \
+	  status=$$?; [ $$status -le 1 ]
+
 clean:
 	rm -rf $(BUILD)/tech $(SYNTH_DIR) $(FLOW_DIR) $(CHECKS)
+
+# SIGN-OFF
+# Rebuilds the block to the GDS and its views, then runs the whole sign-off and the own scripts on that
+# layout. Any failure, or a step that cannot run, stops it. SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+
+signoff:
+	$(MAKE) check-floorplan final
+	signoff run signoff/arlb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	sh tb/x_check.sh
+	$(MAKE) checks check-pin-table
+	$(MAKE) handoff
 
 # CONTINUOUS INTEGRATION
 # The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on
@@ -153,5 +239,5 @@ ci:
 	sh tb/x_check.sh
 	sh tb/sim_runs.sh
 	$(MAKE) check-floorplan final
-	$(MAKE) checks
+	$(MAKE) checks check-pin-table check-faults
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early

@@ -50,7 +50,10 @@ if {![file exists $layout]} {
   fail_now "no layout $layout"
 }
 
-read_libraries SS
+# The limits hold at SS. Another corner (CORNER=FF) is reported for the chip's tree and judged alike.
+set corner SS
+if {[info exists env(CORNER)]} { set corner $env(CORNER) }
+read_libraries $corner
 if {[file extension $layout] eq ".def"} {
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs] {
@@ -64,7 +67,7 @@ set block [ord::get_db_block]
 if {$block eq "NULL"} { fail_now "$layout holds no design" }
 
 # TIMING
-# Propagated clocks at SS without the OCV derates, which belong to the timing sign-off.
+# Propagated clocks without the OCV derates, which belong to the timing sign-off.
 set ::clock_tree_built 1
 setup_timing $sdc
 set_propagated_clock [all_clocks]
@@ -158,7 +161,7 @@ foreach name $macro_pins {
 }
 
 # REPORT
-say "clock_report: $layout, SS, propagated clocks, $parasitics"
+say "clock_report: $layout, $corner, propagated clocks, $parasitics"
 say [format "  %-9s %-7s %6s %8s %8s %8s %8s" clock group sinks min max mean skew]
 set failures {}
 foreach clock $clocks {

@@ -1,22 +1,27 @@
 source flow/arlb/setup.tcl
 
-# One corner a session: with several loaded, the fast view takes the slow clock-to-output.
+# One mode and one corner a session: with several corners loaded, the fast view takes the slow clock-to-output.
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set view_dir $flow_dir/views
-file mkdir $view_dir
 
 read_libraries $corner
 read_db $flow_dir/6_final.odb
+read_spef $view_dir/arlb_$corner.spef
 set ::clock_tree_built 1
 
-# The views are written from the SDC without its driving cells, which would be counted into every arc.
-# The copy sits beside a copy of the files it sources.
-set view_sdc $view_dir/arlb_views.sdc
-foreach sourced [glob [file dirname $sdc]/*.sdc] {
-  file copy -force $sourced $view_dir
+# CONSTRAINTS WITHOUT DRIVERS
+# The model is written from the mode's SDC without its driving cells, which would be counted into every
+# arc. The copy sits beside copies of the files that it sources.
+set work_dir $flow_dir/objects/views_${mode}_$corner
+file mkdir $work_dir
+foreach sdc_file [glob constraints/*.sdc] {
+  file copy -force $sdc_file $work_dir
 }
-set source [open $sdc]
-set copy [open $view_sdc w]
+set mode_sdc constraints/arlb_$mode.sdc
+set driverless_sdc $work_dir/[file tail $mode_sdc]
+set source [open $mode_sdc]
+set copy [open $driverless_sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* [string trim $line]]} {
     puts $copy $line
@@ -24,11 +29,8 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-setup_timing $view_sdc
+setup_timing $driverless_sdc
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/6_final.spef
 
-write_timing_model -library_name arlb_$corner $view_dir/arlb_$corner.lib
-if {$corner eq "SS"} {
-  write_abstract_lef $view_dir/arlb.lef
-}
+# TIMING MODEL
+write_timing_model -library_name arlb_${mode}_$corner $view_dir/arlb_${mode}_$corner.lib
