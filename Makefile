@@ -129,7 +129,7 @@ picture: place
 
 routed-picture: gds
 	@$(STAGE) $(FLOW_DIR)/routed_picture.stamp $(FLOW_DIR)/routed_picture.log \
-	  -i flow/arlb/picture.tcl $(TECH) $(FLOW_DIR)/6_final.def -o $(FLOW_DIR)/routed.png \
+	  -i flow/arlb/picture.tcl $(TECH) $(FLOW_DIR)/6_final.def -o $(FLOW_DIR)/routed.png $(FLOW_DIR)/routed_small.png \
 	  -- env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=6_final openroad -no_init -no_splash -gui -exit flow/arlb/picture.tcl
 
 check-floorplan: place

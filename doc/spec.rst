@@ -13,7 +13,7 @@ sequence banks and about 75,000 placed cells (estimate). We keep it flat because
 level, and because the lanes, the sequence unit and the table writer exchange wide buses each cycle.
 
 The first full-size synthesis gave 52,918 cells, and the frozen RTL gives 53,565 (13,490 registers). Taps,
-the scan swap, the clock tree and repair bring the routed block to 61,621 standard cells. ``LANES = 2``, the
+the scan swap, the clock tree and repair bring the routed block to 62,392 standard cells. ``LANES = 2``, the
 top of the accepted range, comes nearest the estimate of 75,000 placed cells, so it is kept. The block stays
 below the estimate because the path tables and sequence state sit in the twenty SRAMs and the lanes share
 one sequence unit. Nothing was padded or cut to approach the estimate.
@@ -185,17 +185,18 @@ routing, extracted parasitics). Hold is repaired at SS and FF.
      - Setup WNS (ps)
      - Hold WNS (ps)
    * - Placement
-     - -20.4
-     - +12.1
+     - -36.8
+     - +7.8
    * - Clock tree
-     - +21.2
-     - +10.0
+     - +9.1
+     - +9.9 (FF)
    * - Routing and final
-     - +20.7
-     - +6.8 (FF)
+     - +23.5
+     - +7.2 (FF)
 
-Sign-off's own extraction gives +24.9 ps of setup and +6.0 ps of hold over both modes and all three
-corners (run record in ``runs/``).
+Sign-off's own extraction gives +30.7 ps of setup and +9.1 ps of hold over both modes and all three
+corners (run record in ``runs/``). These figures are from the placement density of 0.62 that cleared the
+global route overflow (``runs/route_overflow.rst``). At 0.68 the stages read -20.4, +21.2 and +20.7 ps.
 
 The pair queue holds ``PAIR_SLOTS`` = 16 pairs, and its credits count each pair from issue to the output skids.
 An uncontended pair stays six cycles (E1 to E7), so ten slots are left to ride out late sequence results before
@@ -633,5 +634,17 @@ The RTL is frozen at commit 9703a4b, the last commit that changed ``rtl/``. The 
 routed block found nothing in it to change. The outline recorded under Floorplan (core 204.66 x 157.41 um,
 die 206.82 x 159.57 um, 33,002 um2) is held from then on. A later RTL change needs a reason from a report, a
 review or a failing test, stated in its commit.
+
+Changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Effect
+   * - ``window_t`` removed from ``arlb_pkg.sv`` (commit e983e03)
+     - a read of the landed RTL found the type unused, since the sequence unit stores its own word format
+     - the synthesized netlist is byte-identical, and the final netlist is still equivalent to the RTL
 
 .. include:: units/bench.rst

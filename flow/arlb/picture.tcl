@@ -18,7 +18,15 @@ gui::set_display_controls "Misc/Scale bar" visible true
 if {$stage eq "3_place"} {
   save_image -area $area -resolution 0.1 build/flow/arlb/placed.png
 } else {
-  # Fill and taps would cover the wires.
+  # UPPER WIRING OVER THE MACROS
+  # Cells and the lower layers would cover everything, so only the macros (highlighted), the channels
+  # between them and the M6 and M7 signal wiring are drawn.
+  gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+  foreach layer {M1 M2 M3 M4 M5 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+    gui::set_display_controls "Layers/$layer" visible false
+  }
+  select -type Inst -name "*u_macro" -highlight 0
   save_image -area $area -resolution 0.1 build/flow/arlb/routed.png
+  save_image -area $area -resolution 0.35 build/flow/arlb/routed_small.png
 }
