@@ -68,7 +68,7 @@ Runs
      - 1 edge, one track over adjusted capacity
      - 0
      - 10,108
-   * - final with BUFx12f macro clock buffers (signed off)
+   * - final with BUFx12f macro clock buffers (signed off at c1b11a4)
      - final and GDS
      - +20.7
      - 0
@@ -76,6 +76,14 @@ Runs
      - 1 edge, one track over adjusted capacity
      - 0
      - 10,067
+   * - final at placement density 0.62 (release 1.0)
+     - final and GDS
+     - +23.5
+     - 0
+     - +7.2 (FF)
+     - 0
+     - 0
+     - 10,292
 
 The first placed runs missed the clock inside the sequence unit (about 30 gate levels from the stage-3
 result flags into the queue counters). Setup repair after placement took the worst slack to -24.2 ps, and
@@ -112,7 +120,19 @@ Sign-off runs
    * - whole run, recorded, at c1b11a4
      - 6_final with BUFx12f macro clock buffers
      - SIGNOFF PASS
-     - ``signoff/whole4_signoff_pass.txt``, ``signoff.csv``
+     - ``signoff/whole4_signoff_pass.txt``
+   * - whole run at 7710e54
+     - 6_final at placement density 0.62
+     - every check passed but record (wire length 3.2% over the recorded figure)
+     - ``signoff/whole5_density062.txt``
+   * - IR cases, every sequence bank at full rate
+     - the same layout, bumps at 32 and 50 um
+     - PASS at 32 um, FAIL at 50 um (VSS 3.14%)
+     - ``ir_cases.rst``
+   * - ``make signoff`` from a clean clone, recorded, with the release bars
+     - 6_final of release 1.0
+     - see ``signoff/release1_0.txt``
+     - ``signoff/release1_0.txt``, ``signoff.csv``
 
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'
@@ -135,4 +155,9 @@ mean. Flops and macros together then spanned 60.0 ps at SS, the whole window. Wi
      - 243.0 to 260.6
      - 27.6
 
-``placed.png`` is the placed layout of an earlier run, and ``routed.png`` the signed-off routed layout.
+``placed.png`` is the placed layout and ``routed.png`` the routed layout of release 1.0, drawn by ``make
+picture routed-picture``. The routed picture shows the macros highlighted, the channels between them and the
+M6 (horizontal) and M7 (vertical) signal wiring alone. ``routed_small.png`` is the same picture at a smaller
+scale. Other records: ``route_closure.rst`` (router violations at the macro pin edges), ``route_overflow.rst``
+(the global route overflow and the density fix), ``worst_paths.rst`` (worst paths by kind and the margin on
+the SRAM views) and ``ir_cases.rst`` (the bump request).
