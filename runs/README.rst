@@ -129,10 +129,14 @@ Sign-off runs
      - the same layout, bumps at 32 and 50 um
      - PASS at 32 um, FAIL at 50 um (VSS 3.14%)
      - ``ir_cases.rst``
-   * - ``make signoff`` from a clean clone, recorded, with the release bars
-     - 6_final of release 1.0
-     - see ``signoff/release1_0.txt``
-     - ``signoff/release1_0.txt``, ``signoff.csv``
+   * - whole run, recorded, from a clean clone of cd78915
+     - 6_final at placement density 0.62, the same DEF as above
+     - SIGNOFF PASS
+     - ``signoff/whole6_recorded.txt``, ``signoff.csv``
+   * - ``make signoff`` with the release bars, from a clean clone of release 1.0
+     - the same DEF
+     - see the record
+     - ``signoff/release1_0.txt``
 
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'

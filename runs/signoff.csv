@@ -2,16 +2,16 @@ name,figure,value
 arlb,bench_cycles,5979
 arlb,bench_decisions_per_cycle,1.86
 arlb,bench_latency_cycles,7
-arlb,cell_area_um2,10067.3
+arlb,cell_area_um2,10114.3
 arlb,core_area_um2,32215.5
 arlb,die_area_um2,33002.3
 arlb,excepted_endpoints,1244
 arlb,exceptions,10
-arlb,hold_slack_ns,0.006009
+arlb,hold_slack_ns,0.009088
 arlb,max_delays_ns,0.952
 arlb,period_ns,0.952
-arlb,power_mw,85.0372
-arlb,setup_slack_ns,0.024875
+arlb,power_mw,84.415
+arlb,setup_slack_ns,0.03065
 arlb,synth_cells,53565
 arlb,timed_endpoints,59850
-arlb,wire_length_um,557833
+arlb,wire_length_um,575764
