@@ -133,10 +133,10 @@ Sign-off runs
      - 6_final at placement density 0.62, the same DEF as above
      - SIGNOFF PASS
      - ``signoff/whole6_recorded.txt``, ``signoff.csv``
-   * - ``make signoff`` with the release bars, from a clean clone of release 1.0
+   * - ``make signoff`` with the release bars, from a clean clone of 38d1d7a (release 1.0, tag ``v1.0``)
      - the same DEF
-     - see the record
-     - ``signoff/release1_0.txt``
+     - SIGNOFF PASS, every own script passed
+     - ``signoff/release1_0.txt``, ``handoff/``
 
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'
@@ -164,4 +164,5 @@ picture routed-picture``. The routed picture shows the macros highlighted, the c
 M6 (horizontal) and M7 (vertical) signal wiring alone. ``routed_small.png`` is the same picture at a smaller
 scale. Other records: ``route_closure.rst`` (router violations at the macro pin edges), ``route_overflow.rst``
 (the global route overflow and the density fix), ``worst_paths.rst`` (worst paths by kind and the margin on
-the SRAM views) and ``ir_cases.rst`` (the bump request).
+the SRAM views) and ``ir_cases.rst`` (the bump request). ``handoff/`` holds the manifest and the reports of
+the release hand-off, copied from ``build/handoff/arlb/`` of the release run.

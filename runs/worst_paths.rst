@@ -16,7 +16,8 @@ From ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` of the sign-of
 
    setup SS  clk_core  30.7 ps  g_lane[0].u_lane.s3_class[0] -> g_lane[0].u_lane.cost[56]
    setup SS  clk_link 183.8 ps  lnk_ack_valid -> u_link_rx.u_ack_fifo.words[7][40]
-   hold FF   clk_core   9.1 ps  u_pair_queue.g_skid[1].head_data[59] -> u_seq.g_bank[0].queue[15][3]/SI
+   hold FF   clk_core   9.1 ps  u_seq.ack_stage_valid -> u_seq.ack_stage_first[14]/SI
+                              (head_data[59] -> u_seq.g_bank[0].queue[15][3]/SI at the same 9.1 ps)
    hold FF   clk_link  13.9 ps  lnk_ack_data[26] -> u_link_rx.u_ack_fifo.words[5][26]
 
 By kind
