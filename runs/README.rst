@@ -123,8 +123,14 @@ Sign-off runs
      - ``signoff/whole4_signoff_pass.txt``
    * - whole run at 7710e54
      - 6_final at placement density 0.62
-     - every check passed but record (wire length 3.2% over the recorded figure)
+     - every check passed but record (wire length 3.2% over the figure recorded at c1b11a4, since the
+       layout changed); the recorded run below renewed the figures
      - ``signoff/whole5_density062.txt``
+   * - ``make signoff`` with ``--record --release`` together, clean clone of cd78915
+     - the same DEF
+     - SIGNOFF ERROR before any check: a release compares with the record, which must be written in a run
+       of its own. The record and the release then ran separately.
+     - this row
    * - IR cases, every sequence bank at full rate
      - the same layout, bumps at 32 and 50 um
      - PASS at 32 um, FAIL at 50 um (VSS 3.14%)
