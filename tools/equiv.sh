@@ -14,10 +14,13 @@ wall=${EQUIV_WALL:-3600}
 # The checker refuses a path through a symbolic link, and build/ is one.
 root=$(pwd -P)
 build=$(readlink -f build)
-design=$root/design.json
-work=$build/checks/equiv/$name
+design=$(readlink -f "${EQUIV_DESIGN:-design.json}")
+hints=$(readlink -f "${EQUIV_HINTS:-build/synth/hints}")
+mkdir -p "${EQUIV_WORK:-build/checks/equiv}"
+work=$(readlink -f "${EQUIV_WORK:-build/checks/equiv}")/$name
 [ -f "$netlist" ] || { echo "equiv: no netlist $netlist" >&2; exit 1; }
-[ -d "$build/synth/hints" ] || { echo "equiv: no synthesis hints in $build/synth/hints" >&2; exit 1; }
+[ -f "$design" ] || { echo "equiv: no design description $design" >&2; exit 1; }
+[ -d "$hints" ] || { echo "equiv: no synthesis hints in $hints" >&2; exit 1; }
 
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -52,7 +55,7 @@ done
 # NETLIST
 # Physical-only cells go. With scan, the chains' outputs leave the ports, as they left the reference.
 python3 "$root/tools/equiv_netlist.py" "$netlist" "$work/in/net.v" $scan
-cp -r "$build/synth/hints" "$work/in/hints"
+cp -r "$hints" "$work/in/hints"
 
 # JOB
 clock_list=$(printf "'%s', " "${clocks[@]}")
