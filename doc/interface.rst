@@ -170,7 +170,7 @@ Every accepted descriptor leaves exactly once, as a 160-bit decorated descriptor
    * - 0
      - routed: path and sequence number are valid
    * - 1
-     - no path: no candidate of the group is valid; no sequence number is taken
+     - no path: no entry of the group is both valid and unmasked; no sequence number is taken
    * - 2
      - config write done
    * - 3
@@ -251,7 +251,8 @@ and minimal = 1 for paths 0 and 1 and 0 for paths 2 to 5.
 Path choice
 -----------
 
-For a route descriptor of class ``c`` and group ``g``, each valid candidate ``p`` gets
+For a route descriptor of class ``c`` and group ``g``, the candidates are the entries of ``g`` that are valid
+and whose path is not masked in ``PATH_MASK``. Each candidate ``p`` gets
 
     ``cost(p) = min(4095, WEIGHT[c] * remote_cost(p) + min(4095, INFLIGHT[p] >> INFLIGHT_SHIFT) + bias(c, p))``
 
@@ -264,7 +265,8 @@ pointer, which is 0 after reset and moves only on status 0.
 either lane, at most three cycles ahead of it, may not be counted yet, so the counter value used is free within
 those decisions. After a decision with status 0 on path ``p``, the length is added to ``INFLIGHT[p]``.
 
-A descriptor with no valid candidate leaves with status 1, takes no sequence number and adds nothing.
+A descriptor with no candidate leaves with status 1, takes no sequence number, adds nothing and counts in
+``STAT_NOPATH``. This includes a descriptor whose valid entries are all masked.
 
 Sequence windows
 ----------------
@@ -337,6 +339,12 @@ writes.
      - rw
      - ``0x1000``
      - ``[7:0]`` minimal bias (reset 0), ``[15:8]`` non-minimal bias (reset 16)
+   * - ``0x0000C``
+     - ``PATH_MASK``
+     - rw
+     - 0
+     - ``[5:0]`` bit ``p`` set: path ``p`` is not chosen, in either lane and for any group, for a route
+       descriptor accepted after the write
    * - ``0x00010`` + p
      - ``INFLIGHT[p]``
      - ro
@@ -390,6 +398,11 @@ writes.
 
 Statistics counters are 32 bits and wrap. Every write to a path entry writes the whole entry.
 
+``PATH_MASK`` is new in release 1.1. Release 1.0 lacks it: there ``0x0000C`` is undefined, and a write or read
+of it leaves with status 5. The mask never changes the tables, so a path-entry read returns the stored entry
+of a masked path, its valid bit included, and the in-flight counter of a masked path goes on adding and
+crediting.
+
 Ordering and timing rules
 -------------------------
 
@@ -442,13 +455,15 @@ Sweep step
 
 Config write and registers
     A config write of a register takes effect before any descriptor accepted after it is costed, and after every
-    descriptor accepted before it. A config read of a register returns its value when the read is processed:
+    descriptor accepted before it. For ``PATH_MASK`` this means that every descriptor accepted before the write
+    is chosen with the old mask, and every descriptor accepted after it with the new one. A config read of a register returns its value when the read is processed:
     for ``INFLIGHT`` and statistics counters, events of descriptors and acknowledgments still in flight within a
     few cycles of the read may or may not be included. A read sees every decision issued at least six issue
     edges before it, so at most the twelve route descriptors processed just ahead of it can be missing.
 
 Config read of a path entry
-    It returns the entry as a route descriptor accepted in the same cycle would see it.
+    It returns the entry as a route descriptor accepted in the same cycle would see it before ``PATH_MASK``
+    is applied, so a masked path's stored valid bit is returned.
 
 Acknowledgment and request on one message
     An acknowledgment applied before a request of the same message frees its window space for that request.

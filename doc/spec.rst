@@ -149,11 +149,11 @@ acceptance at the earliest.
      - cost registers, sequence bank address
      - weight multiply, in-flight shift, bias, saturation
    * - E5
-     - choice registers, sequence word
-     - argmin with rotating priority
+     - pairwise compare registers, sequence word
+     - the fifteen compares of the six costs
    * - E6
-     - pair queue entry, sequence result
-     - window check, number assigned, word written back
+     - pair queue entry (status and path), sequence result
+     - winner by rotating priority; window check, number assigned, word written back
    * - E7
      - output skid head, driving ``dec_*``
      - assembly
@@ -171,8 +171,8 @@ both lanes together, while any of these holds:
 
 The macro read takes about 240 ps with the derate for a typical-only view (estimate, typical-only SRAM model).
 The read registers stand beside the macros and the candidate registers at the lane's cost logic, so stage E3
-carries each path's 16-bit entry across the lane and also holds the forwarding compare. The argmin may spread
-over E5 and E6 if timing needs it.
+carries each path's 16-bit entry across the lane and also holds the forwarding compare. The argmin is split
+over E5 and E6: the compares are registered, and only the pointer's last gates come after them.
 
 The table below gives the worst slack of each layout stage at SS with 5% OCV, in the ``func`` mode, from the
 flow's own reports of the frozen RTL (placement with ideal clocks, later stages with the tree and, after
@@ -239,8 +239,8 @@ sweep step.
 Config ordering
 ~~~~~~~~~~~~~~~
 
-A config write waits at the head of the intake until no lookup of either lane is between E1 and E4, that is
-until all older lookups have passed the forwarding stage. A write of a path entry is then handed to the table
+A config write waits at the head of the intake for two edges without issue, so that every older lookup of
+either lane has passed E3, the forwarding stage, before the write issues. A write of a path entry is then handed to the table
 writer at the edge at which it issues into lane 0, so it is pending before any younger descriptor issues. A
 register write takes effect at its issue edge. Config descriptors are always processed alone on lane 0.
 
@@ -646,5 +646,138 @@ Changes after freeze:
    * - ``window_t`` removed from ``arlb_pkg.sv`` (commit e983e03)
      - a read of the landed RTL found the type unused, since the sequence unit stores its own word format
      - the synthesized netlist is byte-identical, and the final netlist is still equivalent to the RTL
+
+Path mask (release 1.1)
+-----------------------
+
+Release 1.1 adds one register, ``PATH_MASK`` at ``0x0000C``. A set bit ``p`` takes path ``p`` out of the
+choice in both lanes and for every group, without touching the tables. Before 1.1, taking a failed link or
+plane out of service needed 1,024 config writes of path entries per path, and lost the valid bit of each.
+*Interface* describes 1.1, and its section Configuration registers says what 1.0 lacks.
+
+Function
+~~~~~~~~
+
+- A route descriptor's candidates are the entries that are valid and not masked. Cost, tie rule and rotating
+  pointer are unchanged over that set. With no such candidate the descriptor leaves with status 1, takes no
+  sequence number and counts in ``STAT_NOPATH``.
+- The tables, notifications, aging, config writes and path-entry reads are as in 1.0. A path-entry read
+  returns the stored valid bit of a masked path. The in-flight counters go on adding and crediting a masked
+  path.
+- ``PATH_MASK`` is read-write with reset 0. Bits ``[31:6]`` read 0 and ignore writes. A write gives status 2
+  and a read status 3, where 1.0 gave status 5 for the undefined address.
+
+RTL change
+~~~~~~~~~~
+
+The change is confined to ``arlb_config`` and ``arlb_lane``, and ``arlb`` connects them.
+
+- ``arlb_config`` decodes ``0x0000C`` as a read-write register. In 1.0 the decode of writable offsets
+  excludes 12 to 15, and the default arm of the write and read cases selects ``BIAS[offset[1:0]]`` for the
+  group 8 to 15. With 12 now writable, that arm would make a write of ``0x0000C`` also write ``BIAS[0]``, so
+  offsets 8 to 11 and offset 12 get arms of their own. The read mux returns the mask in bits ``[5:0]`` and
+  zero above. Offsets 13 to 15 stay undefined (status 5).
+- Each lane takes the six mask bits. In the cycle before E3 a route descriptor's candidate ``p`` is loaded
+  into its candidate register with its valid bit cleared when mask bit ``p`` is set, and any-valid, which
+  gates the sequence request, is taken over those masked bits. A fully masked descriptor therefore asks for
+  no sequence number, and every later stage sees a candidate set without the masked paths. A config read
+  of a path entry loads the candidate registers unmasked, so it returns the stored valid bit.
+
+Ordering
+~~~~~~~~
+
+The mask is read in the cycle before E3, and a register write takes effect at its issue edge. A config write
+issues only after two edges without issue (section Config ordering), so every descriptor accepted before a
+``PATH_MASK`` write has passed E3 and was chosen with the old mask. Every descriptor accepted after the write
+issues at least one edge after it and reads the new mask. The rule is the one that ``BIAS`` and ``WEIGHT``
+already follow, and nothing in the intake changes.
+
+The lanes read ``arlb_config``'s register directly rather than a copy registered beside each lane. On the
+1.0 layout the endpoints that the mask reaches have at least 122 ps of setup slack at SS (the sequence
+request of lane 1; candidate valid bits 225 ps, lane 0's status 386 ps, the read-data slots 163 ps). The
+mask AND and the any-valid OR add about three gates to the request path, and the mask register's own wire
+to the lanes starts a full cycle early. A copy would add twelve flops, twelve scan positions and one more
+cycle to the ordering argument without a slack gain.
+
+ECO on the 1.0 layout
+~~~~~~~~~~~~~~~~~~~~~
+
+1.0's RTL, testbench, constraints and flow are kept as released, so that the make flow still rebuilds the 1.0
+database. The change is applied as an ECO: ``eco/path_mask/`` holds the RTL patch and the testbench and
+reference model patch, and a script of the ECO on the released routed database. ``make path_mask`` applies
+the patches to a fresh copy of the frozen tree under ``build/``, synthesizes that copy with the 1.0
+synthesis script, and runs the ECO script.
+
+Synthesis numbers gates and nets afresh, so the patched netlist serves only for the names of the new
+registers and as the reference of the equivalence check. The ECO is an explicit netlist change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - 1.0 net cut and driven again
+     - New function
+     - Found by
+   * - D of each lane's candidate valid bit ``candidate[p][15]`` (12)
+     - old value, cleared when ``PATH_MASK[p]`` and ``s2_route``
+     - register name
+   * - D of each lane's sequence request ``req_valid`` (2)
+     - old value AND any of the lane's new candidate valid bits
+     - register name
+   * - D of lane 0's ``s1_status[2:0]``
+     - 2 or 3 for a config write or read of ``0x0000C``, else old value
+     - register name
+   * - the read data that the pair queue stores at issue, bits ``[5:0]`` (6)
+     - old value OR ``PATH_MASK[i]`` for a config read of ``0x0000C``
+     - the one net of each bit common to the fan-in of all sixteen pair-queue slots
+
+The six mask registers take the names that synthesis gives them in the patched copy. They are scan flops
+like every other core register. Their write enable is the issue decision itself, taken from the D input of
+the intake register that records an issue (``recent_issue[0]``, which loads the decision gated by the
+synchronized reset), ANDed with a head entry of kind 1 whose 20 address bits equal ``0x0000C``. The data
+comes from the head entry's bits ``[37:32]``, and the synchronized core reset clears the registers. New
+gates take the prefix ``eco_pm_``.
+
+The 1.0 status decode and the 1.0 ``BIAS`` write decode are left as they are. In 1.0 the ``BIAS`` write is
+gated by the writable-address decode, which excludes ``0x0000C``, so a write of ``0x0000C`` never reaches
+``BIAS``. Its status is overridden at lane 0's stage 1, so it cannot leave with status 5.
+
+In 1.0 the register read mux gives zero for an address that is not a defined register, and the pair queue
+stores that read data for every config read, whatever the descriptor's bits ``[63:32]`` hold. A read of
+``0x0000C`` therefore stores zero, and ORing the mask into bits ``[5:0]`` gives the 1.1 data exactly. The
+net of each bit is found by function, not by name: among the nets that feed all sixteen slots' bit and no
+other bit, the one nearest the slots that follows the head entry's bit for a route descriptor and is zero
+for a read of ``0x0000C``, both checked by evaluating the 1.0 netlist with the cells' Liberty functions
+over random register states. This rejects the data path of a path-entry read, which feeds the same slot
+bits at I+5.
+
+Each new flop's clock pin joins the leaf of the core tree that clocks the nearest ungated flop, and its scan
+enable the net of its chain neighbour. The chain is cut after the chain flop nearest to the new flop: that
+flop's onward scan net drives the new flop's SI, and the new flop's QN takes over the onward pin. Clock
+insertion and skew are measured again on the ECO layout at SS and FF, and hold is repaired at both corners
+over the functional SDC, which leaves ``scan_en`` free and so covers the shift paths too.
+
+We estimate 6 flops and about 70 gates, and up to 40 repair buffers, about 120 cells in all. The new cells
+go into free sites near their loads, and no 1.0 cell is moved where that can be avoided. The fillers are
+taken out first and placed again at the end, so fill is not counted among the added or moved cells. Setup,
+hold, slew and load are repaired on the touched nets only, the touched nets are routed again, and the block
+is filled again. A database is saved after each step.
+
+Scan
+~~~~
+
+The six new flops join the six shortest core chains, one a chain, so that the core chains stay within one
+flop of each other. In 1.0 the core chains hold 799 or 800 flops, and the seven chains of 799 deliver their
+pattern inverted. Each new SDFH flop inverts, so the six chains that gain a flop change their output polarity.
+The integration notes give every chain's length and polarity in 1.1.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration with the same limits, the outline goal included. Its ``[frozen]``
+table starts from the released final DEF and keeps ports, pins, pin order and outline. Its own goals bound
+the cells added, moved and rerouted from the estimate above: at most 150 cells added, at most 20 moved and
+at most 400 nets rerouted. Equivalence proves the ECO netlist equal to the patched copy's synthesized
+netlist, and the RTL check compares it with the patched RTL.
 
 .. include:: units/bench.rst
