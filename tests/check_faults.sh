@@ -145,6 +145,29 @@ awk '/^ *wire / && !declared { print " wire fault_clock_n;"; declared = 1 }
 planted $? scan_falling_edge $NETLIST "$copy" &&
   expect scan_falling_edge "scan_shift: FAIL chain [0-9]*: [0-9]* of 64 bits wrong" scripts/scan_shift "$copy"
 
+# Three more flops in one core chain, as an ECO that put its new flops into one chain would leave it.
+copy=$OUT/check_faults_unbalanced.v
+awk '/^ *wire / && !declared { print " wire fault_scan_1;"; print " wire fault_scan_2;"; print " wire fault_scan_3;"; declared = 1 }
+     /^ *SDFH.*u_pair_queue\.slot_desc/ && !found { found = 1; inside = 1 }
+     inside && match($0, /\.CLK\([^)]*\)/) { clock = substr($0, RSTART + 5, RLENGTH - 6) }
+     inside && match($0, /\.SE\([^)]*\)/) { enable = substr($0, RSTART + 4, RLENGTH - 5) }
+     inside && match($0, /\.SI\([^)]*\)/) {
+       shift_in = substr($0, RSTART + 4, RLENGTH - 5)
+       $0 = substr($0, 1, RSTART - 1) ".SI(fault_scan_3)" substr($0, RSTART + RLENGTH)
+     }
+     inside && /\);$/ { inside = 0 }
+     /^endmodule/ {
+       previous = shift_in
+       for (flop = 1; flop <= 3; flop++) {
+         printf " SDFHx1_ASAP7_75t_R fault_flop_%d (.CLK(%s), .D(%s), .SE(%s), .SI(%s), .QN(fault_scan_%d));\n", \
+           flop, clock, shift_in, enable, previous, flop
+         previous = "fault_scan_" flop
+       }
+     }
+     { print }' $NETLIST > "$copy"
+planted $? scan_unbalanced $NETLIST "$copy" &&
+  expect scan_unbalanced "scan_shift: FAIL core chains hold [0-9]* to [0-9]* flops" scripts/scan_shift "$copy"
+
 # CLOCK TREE
 # The limits are fixed in the script, so a copy takes a skew limit below the measured span.
 copy=$OUT/clock_report.tcl
