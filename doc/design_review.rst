@@ -156,3 +156,114 @@ Second review
      - The link readies and ``desc_ready`` come from flops that the reset synchronizers' asynchronous
        assertion clears at once, so they fall before any core logic is reset.
      - ``core_reset``
+
+Path mask change (release 1.1)
+------------------------------
+
+The plan of the path mask change (*Trelleborg-ARLB design specification*, section Path mask (release 1.1))
+was reviewed before its RTL patch was written, by a reviewer who had no part in it and was given only the
+block implementation specification and the plan. The reviewer worked the cases by hand and ran nothing.
+Rows P1 to P7 are its findings. Rows P8 to P12 are the hazards that the ECO method itself carries, each
+with the run that shows it handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+   * - P1
+     - The write enable was described as built from "the register that records an issue". Taken from its
+       output, a route in slot 0 and a ``PATH_MASK`` write in slot 1 of one transfer would see the new mask
+       one cycle early, and a write into an idle block would never land.
+     - critical
+     - The enable is the issue decision itself, the D input of ``recent_issue[0]``, with a head entry of kind
+       1 at ``0x0000C`` over all 20 address bits. The plan now says so.
+     - ``regmap`` (mask writes in mid-traffic, routes in the same transfer before and after a write),
+       equivalence of the ECO netlist with the patched RTL
+   * - P2
+     - ORing the mask into the stored read data is right only if 1.0 stores zero for a read of
+       ``0x0000C``. Were the data ``BIAS[0]`` or the descriptor's bits ``[63:32]``, the read would return
+       ``0x1005`` or ``0xFFFFFFC5`` for a mask of 5.
+     - critical
+     - The 1.0 read mux gives zero for an address that is no register, and the pair queue stores the read
+       data for every config read. The cut net is accepted only where evaluating the 1.0 netlist gives zero
+       for a read of ``0x0000C`` over random register states, the descriptor's bits included.
+     - ``regmap`` (reads of ``0x0000C`` with random bits ``[63:32]``), equivalence
+   * - P3
+     - The plan said both that the 1.0 default arm would write ``BIAS[0]`` for ``0x0000C`` and that
+       ``BIAS`` never sees the address.
+     - minor
+     - The first applies to the patched RTL, where the address becomes writable, and the second to the 1.0
+       netlist, whose ``BIAS`` write is gated by the writable decode. The plan now separates them.
+     - ``regmap`` (``BIAS[0]`` to ``BIAS[3]`` after a mask write of ``0xFFFFFFFF``; writes of ``0x0000D`` to
+       ``0x0000F`` give status 5 and change nothing)
+   * - P4
+     - "The one net common to all sixteen slots" is not unique: a path-entry read stores its data into the
+       same slot bits at I+5. Cutting that net would add mask bits to entry reads.
+     - minor
+     - The net is chosen by function (it follows the head entry's bit for a route descriptor and is zero for a
+       read of ``0x0000C``), which the entry-read data does not.
+     - ``regmap`` (entry reads of a masked path while the mask is set), equivalence
+   * - P5
+     - The interface said a masked path is "never chosen", though a route accepted before the write may
+       leave later with it, and that an entry read returns what a route would see, which excludes masked
+       paths.
+     - minor
+     - Both rules are worded for 1.1: "for a route descriptor accepted after the write", and "before
+       ``PATH_MASK`` is applied".
+     - ``regmap`` (ordering around writes, entry reads of masked paths)
+   * - P6
+     - The step list left out the clock and scan connections of the new flops, and refilling could count
+       fill cells as added cells.
+     - minor
+     - The plan names the clock leaf, the chain cut and the re-measurement. Fill is not counted by the frozen
+       check.
+     - ``make path-mask-checks`` (clock at SS and FF, scan shift through all 17 chains), the frozen check's
+       figures
+   * - P7
+     - The config ordering text put the waiting write "until no lookup is between E1 and E4", and the lane
+       table placed the argmin at E5, both unlike the microarchitecture.
+     - minor
+     - Reworded to "every older lookup has passed E3", and the lane table follows the microarchitecture.
+     - none needed (wording)
+   * - P8
+     - All six new flops put into one chain would leave it six flops longer than the others, and shift time
+       follows the longest chain.
+     - major
+     - One flop joins each of the six shortest core chains (799 flops each in 1.0), so all core chains hold
+       799 or 800.
+     - ``scripts/scan_shift`` on the ECO netlist (balance within one flop), seen to fail on a netlist with
+       three more flops in one chain (``scan_unbalanced`` in ``tests/check_faults.sh``)
+   * - P9
+     - An additive-only ECO, which adds the register and the lane gates but keeps the 1.0 decode, leaves
+       ``0x0000C`` at status 5, and one that widens the 1.0 writable decode writes ``BIAS[0]`` as well.
+     - critical
+     - The status is overridden at lane 0's stage 1, and the read data ORed, while the 1.0 ``BIAS`` decode
+       stays as it is.
+     - ``regmap`` on the RTL, and on the ECO netlist in sign-off's gate-level runs; equivalence
+   * - P10
+     - The make target ``eco`` taken twice would apply the change to a database that already holds it, since
+       ``eco`` names the 1.0 repair stage.
+     - major
+     - The ECO has its own target, ``path_mask``. It copies the frozen tree afresh each time, and reads the
+       released ``6_final.odb``, never its own output.
+     - ``make path_mask`` twice, and again with its stamps removed: the same DEF each time
+       (``runs/path_mask_eco.rst``)
+   * - P11
+     - A frozen start given as the router's own database cannot be read by the open tools that sign-off
+       runs.
+     - major
+     - ``start`` is the released final DEF, rebuilt by make and checked against the released hash
+       (``make check-released``).
+     - the frozen check of the ECO's sign-off run; the same run with the database as start failed
+       (``runs/path_mask_eco.rst``)
+   * - P12
+     - A thirteenth bench run for the mask tests fails the design check, which allows twelve.
+     - major
+     - The mask tests join existing runs; the patched bench keeps the twelve.
+     - the design check of the ECO's sign-off run (``bench/runs``: 12 runs); a copy with a thirteenth run
+       failed it (``runs/path_mask_eco.rst``)

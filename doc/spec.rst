@@ -647,6 +647,9 @@ Changes after freeze:
      - a read of the landed RTL found the type unused, since the sequence unit stores its own word format
      - the synthesized netlist is byte-identical, and the final netlist is still equivalent to the RTL
 
+Release 1.1 leaves ``rtl/`` as released. Its RTL change, the path mask, is the patch
+``eco/path_mask/rtl.patch``, which make applies to a copy (section Path mask (release 1.1)).
+
 Path mask (release 1.1)
 -----------------------
 

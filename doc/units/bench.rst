@@ -238,6 +238,58 @@ and S1 to S6 the cases of the second review, in the order of the design review p
        runs, a fast sweep and a link reset while the notification queue is full.
      - R3, R4, R7
 
+Release 1.1 (path mask)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench and model of release 1.1 stand as a patch (``eco/path_mask/tb.patch``) on the frozen 1.0 files,
+and ``make path_mask`` applies it to a copy. The model takes ``PATH_MASK`` as a read-write register that the
+core reset clears, and a route's candidates as the entries that are valid and unmasked. The mask tests join
+existing runs, because sign-off allows twelve. P1 to P12 are the cases of the path mask review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 12
+
+   * - Run
+     - Adds
+     - Review case
+   * - ``regmap``
+     - reset value 0 and read-back of ``PATH_MASK``, with writes of ``0xFFFFFFFF``, ``0xFFFFFFC0``, ``0x3F``
+       and random words (bits ``[31:6]`` read 0), and reads that carry random bits ``[63:32]``. ``BIAS[0]``
+       to ``BIAS[3]`` after a mask write, and writes of ``0x0000D`` to ``0x0000F`` (status 5, nothing
+       changes). For each path as the winner, masking it and then the next best until all are masked
+       (status 1). Three-way ties across a masked path for each masked path and each pointer value. 80
+       rounds of routes with random slot use and back-pressure and about 48 mask writes among them, each
+       route checked for the mask in force at its place, routes ahead of and behind a write in one
+       transfer included. A masked path made valid and cheapest by config writes and by notifications,
+       with entry reads that return the stored valid bit. Fully masked routes of one message: status 1,
+       exact ``STAT_NOPATH``, the next routed descriptor takes the old ``next_seq``, and fully masked
+       routes of a message with a full window leave without waiting.
+     - P1 to P5, P9
+   * - ``workload``
+     - a fourth pattern, random messages with one path masked. The printed figure is still the lowest
+       pattern.
+     - none
+   * - ``inflight``
+     - routes on a path before a mask write and on another after it, credits returning to the masked path,
+       and an oversized credit while it is masked.
+     - none
+   * - ``core_reset``
+     - a mask set through traffic and a core reset: the mask reads 0 and each masked path is chosen again.
+     - none
+   * - ``random``
+     - 1,500 more cycles with mask reads and writes (one path, all but one, none, all, or a random word).
+     - none
+
+On the patched RTL every run passes in both simulators. The workload patterns give 1.861, 1.860, 1.859 and
+1.859 (one path masked) decisions per cycle. On the 1.0 RTL, ``workload``, ``regmap``, ``core_reset``,
+``inflight`` and ``random`` fail at their first access of ``0x0000C``, which has status 5 there. Twelve
+copies of the model, each with one mask fault (the mask ignored, one bit ignored, one lane only, the mask
+also written into ``BIAS[0]``, bits 6 and 7 stored, no clear on reset, a masked valid bit read back as 0, a
+number taken by a fully masked route, the new mask one route late, credits or adds to a masked path
+dropped), each failed at least one run. A mask applied one route early is caught only by the explicit
+checks of ``regmap``, not by a model fault.
+
 R9 and R10 are covered by the sign-off checks, not by the bench. ``xcheck`` is not in the run list. It is
 a short run with traffic, back-pressure, slot 1 alone, both resets and an audit, which ``tb/x_check.sh``
 runs in the four-state simulator. The script fails when the simulator fails or cannot run, when the last
