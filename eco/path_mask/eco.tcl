@@ -197,7 +197,9 @@ set reset [gate INVx1 reset [list A $reset_n]]
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$gate_flavour]
 set mask_flops {}
 for {set bit 0} {$bit < $mask_bits} {incr bit} {
-  set name [dict get $registers $bit]
+  # The database keeps the brackets of register names escaped, as the netlist reader stored them. A name
+  # stored plainly would not match the parasitics that sign-off writes for it.
+  set name [string map {[ \\[ ] \\]} [dict get $registers $bit]]
   set flop [odb::dbInst_create $block $scan_master $name]
   if {$flop eq "NULL"} {
     error "eco: instance $name exists"
