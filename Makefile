@@ -263,7 +263,7 @@ path_mask: path-mask-synth gds
 	  -i flow/stream_gds.sh flow/pin_metal.py $(TECH) $(PM_LAYOUT)/6_final.def -o $(PM_LAYOUT)/6_final.gds \
 	  -- flow/stream_gds.sh $(PM_LAYOUT)/6_final.def $(PM_LAYOUT)/6_final.gds
 	@$(STAGE) $(PM_LAYOUT)/picture.stamp $(PM_LAYOUT)/picture.log \
-	  -i eco/path_mask/picture.tcl $(TECH) $(PM_LAYOUT)/6_final.def -o $(PM_LAYOUT)/eco_cells.png \
+	  -i eco/path_mask/picture.tcl $(TECH) $(PM_LAYOUT)/6_final.def -o $(PM_LAYOUT)/eco_cells.png $(PM_LAYOUT)/eco_cells_zoom.png \
 	  -- env QT_QPA_PLATFORM=offscreen ECO_DIR=$(PM_LAYOUT) openroad -no_init -no_splash -gui -exit eco/path_mask/picture.tcl
 
 # The released DEF is rebuilt before anything is judged against it.

@@ -23,3 +23,19 @@ select -type Inst -name "u_config.path_mask*" -highlight 1
 select -type Inst -name "*u_macro" -highlight 2
 select -type Net -name "eco_pm_*" -highlight 3
 save_image -area $area -resolution 0.1 $eco_dir/eco_cells.png
+
+# The same view around the new cells, so that each cell can be seen
+set boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match eco_pm_* [$inst getName]] || [string match u_config.path_mask* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set margin [expr {10 * $dbu}]
+set x_min [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]] - $margin}]
+set y_min [expr {[tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]] - $margin}]
+set x_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]] + $margin}]
+set y_max [expr {[tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]] + $margin}]
+set zoom [lmap value [list $x_min $y_min $x_max $y_max] { expr {double($value) / $dbu} }]
+save_image -area $zoom -resolution 0.04 $eco_dir/eco_cells_zoom.png
