@@ -344,7 +344,8 @@ signoff:
 	$(MAKE) handoff
 
 # DRC WINDOWS
-# Sign-off's DRC on this kit checks a sample of windows. Further seeds check other samples of the ECO layout.
+# Sign-off's DRC on this kit checks 68 of the die's 336 windows. Further seeds check other samples of the ECO
+# layout, and scripts/drc_windows counts the distinct windows over the whole run and the seeds.
 DRC_SEEDS ?= 2 3 4
 
 path-mask-drc: path_mask
@@ -352,6 +353,7 @@ path-mask-drc: path_mask
 	  signoff run signoff/arlb_path_mask.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
 	    --out $(BUILD)/signoff/pm_drc_seed$$seed || exit 1; \
 	done
+	$(PYTHON_EXE) scripts/drc_windows 336 $(BUILD)/signoff/arlb_path_mask $(addprefix $(BUILD)/signoff/pm_drc_seed,$(DRC_SEEDS))
 
 # CONTINUOUS INTEGRATION
 # The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on

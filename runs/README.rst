@@ -84,6 +84,14 @@ Runs
      - 0
      - 0
      - 10,292
+   * - path mask ECO on the 1.0 layout (release 1.1, ``path_mask_eco.rst``)
+     - final and GDS
+     - +22.8
+     - 0
+     - +7.2 (FF)
+     - incremental, no edge over capacity
+     - 0
+     - 10,300
 
 The first placed runs missed the clock inside the sequence unit (about 30 gate levels from the stage-3
 result flags into the queue counters). Setup repair after placement took the worst slack to -24.2 ps, and
@@ -143,6 +151,26 @@ Sign-off runs
      - the same DEF
      - SIGNOFF PASS, every own script passed
      - ``signoff/release1_0.txt``, ``handoff/``
+   * - ECO function checks (lock, design, bench, coverage, mutants) on the patched copy
+     - none
+     - all passed; 28 of 30 and 19 of 20 mutants, the three 1.0 survivors
+     - ``path_mask_eco.rst``
+   * - ECO whole run, recorded
+     - ECO layout with plainly named mask registers
+     - FAIL (parasitics, power, ir); 26 checks passed
+     - ``signoff/pm_whole1_instance_names.txt``
+   * - ECO ``--only parasitics,power,ir,frozen``
+     - ECO layout with escaped register names
+     - all four passed
+     - ``path_mask_eco.rst``
+   * - ECO whole run, recorded, at a5fbd2e
+     - the same ECO layout (DEF md5 ``c03d7e5c8ac9``)
+     - SIGNOFF PASS, 29 checks
+     - ``signoff/pm_whole2_recorded.txt``, ``signoff.csv``
+   * - ECO ``--only drc`` with seeds 2, 3 and 4
+     - the same ECO layout
+     - PASS each; with the whole run, the windows checked are listed in ``path_mask_eco.rst``
+     - ``path_mask_eco.rst``
 
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'

@@ -105,3 +105,21 @@ Runs
   (``incompatible database schema revision 0.139 > 0.129``), which is why the start is the released DEF.
 - A copy of the patched design description with a thirteenth bench run failed the design check
   (``bench/runs: 13 runs (at most 12)``).
+
+DRC windows
+-----------
+
+Sign-off's DRC on this kit runs the deck on a sample of 68 of the die's 336 windows, drawn by seed. The
+whole run and three further seeds (``make path-mask-drc``, ``--only drc --seed N``) found no violation
+outside the 16 or 17 rules that stock blocks break too. ``scripts/drc_windows`` counts the distinct windows
+from the window layouts that each run kept::
+
+    drc_windows: build/signoff/arlb_path_mask: 68 windows, 68 distinct so far
+    drc_windows: build/signoff/pm_drc_seed2: 68 windows, 121 distinct so far
+    drc_windows: build/signoff/pm_drc_seed3: 68 windows, 151 distinct so far
+    drc_windows: build/signoff/pm_drc_seed4: 68 windows, 177 distinct so far
+    drc_windows: 177 of 336 windows checked (53%)
+
+The other 159 windows were not checked by the deck. The sample is drawn without regard to the ECO, so the
+windows around the new cells were checked only where the draw fell on them. The sign-off routing check and
+the router's own check cover every net.
