@@ -100,7 +100,10 @@ Runs
   With the escaped names, ``--only parasitics,power,ir,frozen`` passed (84.7 mW).
 - ``make path_mask`` run twice does nothing the second time. With its copy and ECO stamps removed it
   copies and patches the tree afresh and reads the released database again: the ECO's DEF was the same,
-  byte for byte (md5 ``f2b65069f7dd248e496db0b9b0defdfb`` before the name fix).
+  byte for byte (md5 ``f2b65069f7dd248e496db0b9b0defdfb`` before the name fix). After the fix, the ECO
+  built by ``.ci/run`` in a clean clone of 7d681dc with an empty HOME gave the same DEF as the recorded run
+  (md5 ``c03d7e5c8ac966c5863e69a58d0ba2e2``), on the released 1.0 DEF (md5
+  ``b11be727851bba1be41feda8e3d38af2``). That CI run passed in 17.7 minutes, with three DRC runs beside it.
 - A copy of the ECO configuration whose frozen start is the router's database failed the frozen check
   (``incompatible database schema revision 0.139 > 0.129``), which is why the start is the released DEF.
 - A copy of the patched design description with a thirteenth bench run failed the design check
