@@ -126,3 +126,28 @@ from the window layouts that each run kept::
 The other 159 windows were not checked by the deck. The sample is drawn without regard to the ECO, so the
 windows around the new cells were checked only where the draw fell on them. The sign-off routing check and
 the router's own check cover every net.
+
+Second mutant draw
+------------------
+
+The sign-off draw on the patched RTL caught 28 of 30 and 19 of 20, with the three survivors of 1.0 at the
+same sites, and no mutant in the mask logic. A second draw for review (``signoff run
+signoff/arlb_path_mask.toml --only mutants --seed 2``) missed the bar for all logic::
+
+    FAIL  mutants      1 of 2 items passed, 372 s
+          fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+          pass control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+Its survivors, none in the mask logic:
+
+- ``arlb_forward.sv:15``: ``pending[i].group == group`` stuck at 0 in lane 0, so lane 0 forwards nothing;
+- ``arlb_forward.sv:32``: a path constant inverted in lane 0's forwarding;
+- ``arlb_sync.sv:12``: the first stage of the acknowledgment FIFO's read pointer synchronizer stuck at 0;
+- ``arlb_seq.sv:413``: ``p1_valid`` stuck at 0 as the load condition of bank 3's ``p2_distance_high_zero``;
+- ``arlb_seq.sv:521``: bank 7's ``given[1]`` stuck at 0 into ``p3_given``;
+- ``arlb_intake.sv:173``: a bit of the ready threshold ``DEPTH - 2`` inverted;
+- ``arlb_seq.sv:378``: bank 6's ``p1_wake`` inverted (control).
+
+The first means that no bench run depends on lane 0 taking a pending write from the forwarding path, which
+the visibility rule needs. Each survivor calls for a better test in the bench. Those tests are not written,
+and these survivors stand open.
