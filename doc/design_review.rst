@@ -164,7 +164,8 @@ The plan of the path mask change (*Trelleborg-ARLB design specification*, sectio
 was reviewed before its RTL patch was written, by a reviewer who had no part in it and was given only the
 block implementation specification and the plan. The reviewer worked the cases by hand and ran nothing.
 Rows P1 to P7 are its findings. Rows P8 to P12 are the hazards that the ECO method itself carries, each
-with the run that shows it handled.
+with the run that shows it handled. Every test and check named below passed at release 1.1, commit 1362aab,
+in the ``make signoff`` runs from clean clones of that commit (``runs/signoff/release1_1_record.txt``).
 
 .. list-table::
    :header-rows: 1

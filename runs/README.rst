@@ -167,6 +167,19 @@ Sign-off runs
      - the same ECO layout (DEF md5 ``c03d7e5c8ac9``)
      - SIGNOFF PASS, 29 checks
      - ``signoff/pm_whole2_recorded.txt``, ``signoff.csv``
+   * - ``make signoff`` with ``--record``, from a clean clone of 1362aab (release 1.1, tag ``v1.1``)
+     - 1.0 rebuilt to the released DEF, then the ECO DEF of the run above
+     - SIGNOFF PASS for 1.0 and for the ECO, every own script passed, hand-off written
+     - ``signoff/release1_1_record.txt``
+   * - ``make signoff`` with the release bars for both, from a second clean clone of 1362aab
+     - the same two DEFs
+     - SIGNOFF PASS for 1.0 (28 checks) and for the ECO (29 checks, record within bounds), every own script
+       passed, hand-off written; the same two DEFs, byte for byte
+     - ``signoff/release1_1_release.txt``, ``handoff_1_1/``
+   * - ECO ``--only mutants --seed 2``, a second draw for review
+     - none
+     - FAIL: 24 of 30 (80%, bar 85%), 19 of 20 in control; seven survivors in 1.0 logic
+     - ``path_mask_eco.rst``
    * - ECO ``--only drc`` with seeds 2, 3 and 4
      - the same ECO layout
      - PASS each; with the whole run, the windows checked are listed in ``path_mask_eco.rst``
@@ -199,4 +212,5 @@ M6 (horizontal) and M7 (vertical) signal wiring alone. ``routed_small.png`` is t
 scale. Other records: ``route_closure.rst`` (router violations at the macro pin edges), ``route_overflow.rst``
 (the global route overflow and the density fix), ``worst_paths.rst`` (worst paths by kind and the margin on
 the SRAM views) and ``ir_cases.rst`` (the bump request). ``handoff/`` holds the manifest and the reports of
-the release hand-off, copied from ``build/handoff/arlb/`` of the release run.
+the release hand-off, copied from ``build/handoff/arlb/`` of the release run. ``handoff_1_1/`` holds the same for
+release 1.1, from the release run of 1362aab.

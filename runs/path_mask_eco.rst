@@ -5,6 +5,10 @@ The ECO adds ``PATH_MASK`` to the released 1.0 layout as an explicit netlist cha
 scripts in ``eco/path_mask/``). This record gives the runs that decided something. Figures are from the
 ECO's own reports (``build/eco/path_mask/layout/reports/``) and from the sign-off runs named below.
 
+Release 1.1 is commit 1362aab. ``make signoff`` from clean clones of it rebuilt the released 1.0 DEF and
+the ECO DEF recorded here (md5 ``c03d7e5c8ac966c5863e69a58d0ba2e2``) and gave SIGNOFF PASS for both, with
+``--record`` and with the release bars (``signoff/release1_1_record.txt``, ``signoff/release1_1_release.txt``).
+
 Netlist change
 --------------
 
