@@ -344,16 +344,18 @@ signoff:
 	$(MAKE) handoff
 
 # DRC WINDOWS
-# Sign-off's DRC on this kit checks 68 of the die's 336 windows. Further seeds check other samples of the ECO
-# layout, and scripts/drc_windows counts the distinct windows over the whole run and the seeds.
+# Sign-off's DRC on this kit checks 68 of the die's 336 windows, a sample that its seed draws. Each seed in
+# DRC_SEEDS checks another sample of the ECO layout, in a folder of its own; make -j4 runs four side by side.
+# scripts/drc_windows counts the distinct windows over the seeds and fails on a run without window files.
 DRC_SEEDS ?= 2 3 4
+DRC_JOBS  ?= 3
+PM_DRC_RUNS = $(addprefix $(BUILD)/signoff/pm_drc_seed,$(DRC_SEEDS))
 
-path-mask-drc: path_mask
-	for seed in $(DRC_SEEDS); do \
-	  signoff run signoff/arlb_path_mask.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff/pm_drc_seed$$seed || exit 1; \
-	done
-	$(PYTHON_EXE) scripts/drc_windows 336 $(BUILD)/signoff/arlb_path_mask $(addprefix $(BUILD)/signoff/pm_drc_seed,$(DRC_SEEDS))
+path-mask-drc: $(addsuffix /report.json,$(PM_DRC_RUNS))
+	$(PYTHON_EXE) scripts/drc_windows 336 $(PM_DRC_RUNS)
+
+$(BUILD)/signoff/pm_drc_seed%/report.json: path_mask
+	signoff run signoff/arlb_path_mask.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
 
 # CONTINUOUS INTEGRATION
 # The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on
