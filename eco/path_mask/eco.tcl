@@ -192,8 +192,9 @@ if {[dict size $registers] != $mask_bits} {
   error "eco: the patched netlist has [dict size $registers] path mask registers, not $mask_bits"
 }
 
-set reset_n [pin_net "u_core_reset.rst_sync_n\$_DFF_PN0_" QN]
-set reset [gate INVx1 reset [list A $reset_n]]
+# The synchronizer's QN is high in reset. The gate keeps its instance name reset, which the 1.1 layout has.
+set in_reset [pin_net "u_core_reset.rst_sync_n\$_DFF_PN0_" QN]
+set out_of_reset [gate INVx1 reset [list A $in_reset]]
 set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_$gate_flavour]
 set mask_flops {}
 for {set bit 0} {$bit < $mask_bits} {incr bit} {
@@ -211,7 +212,7 @@ for {set bit 0} {$bit < $mask_bits} {incr bit} {
   set mask($bit) [gate INVx1 mask_$bit [list A $mask_n($bit)]]
   set data [gate INVx1 data_$bit [list A [head_bit_n [expr {32 + $bit}]]]]
   set next [gate AO22x1 next_$bit [list A1 $write A2 $data B1 $write_n B2 $mask($bit)]]
-  set flop_data [gate AND2x2 flop_data_$bit [list A $next B $reset]]
+  set flop_data [gate AND2x2 flop_data_$bit [list A $next B $out_of_reset]]
   [$flop findITerm D] connect $flop_data
 }
 
