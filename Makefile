@@ -16,7 +16,7 @@ FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/li
 
 .PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
         routed-picture views checks check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean \
-        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases
+        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases path-mask-ir-cases
 
 all: place picture check-floorplan
 
@@ -206,13 +206,22 @@ worst-paths: $(LAYOUT)
 
 # The sequence banks at full rate, with bump sites at the requested 32 um and at the 50 um of the measured
 # case. The requested pitch must pass. The 50 um case is a comparison, so its verdict is printed and only a
-# run that cannot finish (exit above 1) stops make.
-SEQ_BANK_LOWEST_MW ?= 1.397
+# run that cannot finish (exit above 1) stops make. The lowest bank powers are those of each release's whole
+# sign-off run (power/instances.tsv): 1.397 mW on 1.0 and 1.469 mW on the 1.1 ECO layout.
+SEQ_BANK_LOWEST_MW     ?= 1.397
+SEQ_BANK_LOWEST_MW_1_1 ?= 1.469
 
 ir-cases: gds
 	python3 signoff/ir_cases.py $(FLOW_DIR)/6_final.def --lowest-mw $(SEQ_BANK_LOWEST_MW) --out $(BUILD)/signoff_cases
 	signoff run $(BUILD)/signoff_cases/arlb_full32.toml --only ir -j 3 --out $(BUILD)/signoff/ir_full32
 	signoff run $(BUILD)/signoff_cases/arlb_full50.toml --only ir -j 3 --out $(BUILD)/signoff/ir_full50; \
+	  status=$$?; [ $$status -le 1 ]
+
+path-mask-ir-cases: path_mask
+	python3 signoff/ir_cases.py $(PM_LAYOUT)/6_final.def --config signoff/arlb_path_mask.toml \
+	  --lowest-mw $(SEQ_BANK_LOWEST_MW_1_1) --out $(BUILD)/signoff_cases
+	signoff run $(BUILD)/signoff_cases/arlb_path_mask_full32.toml --only ir -j 3 --out $(BUILD)/signoff/pm_ir_full32
+	signoff run $(BUILD)/signoff_cases/arlb_path_mask_full50.toml --only ir -j 3 --out $(BUILD)/signoff/pm_ir_full50; \
 	  status=$$?; [ $$status -le 1 ]
 
 clean:
