@@ -58,3 +58,47 @@ column exceeds the limit under the bound. At that pitch the lowest row of VSS bu
 so the drop peaks at bank 4, whose worst point (17.7 um up) is fed from 32 um away. Whether the reachable
 load, 16.7 mW lighter, would pass at 50 um was not measured, since the configuration cannot give it bank by
 bank. We therefore keep the request at 32 um.
+
+Release 1.1
+-----------
+
+``make path-mask-ir-cases`` repeats both cases on the 1.1 ECO layout (DEF md5
+``c03d7e5c8ac966c5863e69a58d0ba2e2``) with ``signoff/arlb_path_mask.toml``. The lowest sequence bank of the
+1.1 whole run draws 1.469 mW in its workload power report, so each bank gets 4.331 mW on top and every bank
+again draws at least 5.8 mW. The layout, grid and bump sites are those of 1.0, and the results stay within
+0.1 point of the 1.0 figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bump sites (VDD, VSS)
+     - VDD drop
+     - VSS drop
+     - Verdict
+   * - workload, 32 um (1.1 sign-off run)
+     - 30, 24
+     - 1.15%, 8.04 mV at ``clkbuf_leaf_99_clk_core`` (199.3, 46.2)
+     - 0.72%, 5.02 mV
+     - pass
+   * - every bank at full rate, 32 um
+     - 30, 24
+     - 1.60%, 11.2 mV at ``u_seq.g_bank[5]`` (193.5, 53.8)
+     - 1.00%, 7.01 mV at ``u_seq.g_bank[4]`` (193.5, 17.7)
+     - pass
+   * - every bank at full rate, 50 um
+     - 12, 12
+     - 1.98%, 13.9 mV at ``u_seq.g_bank[5]`` (193.5, 53.8)
+     - 3.13%, 21.9 mV at ``u_seq.g_bank[4]`` (193.5, 17.7)
+     - fail
+
+.. code-block:: text
+
+   signoff run build/signoff_cases/arlb_path_mask_full32.toml --only ir -j 3 --out build/signoff/pm_ir_full32
+   PASS  ir           2 of 2 items passed, 660 s
+   signoff run build/signoff_cases/arlb_path_mask_full50.toml --only ir -j 3 --out build/signoff/pm_ir_full50
+   FAIL  ir           1 of 2 items passed, 644 s
+           fail drop/VSS: 3.1314 % (at most 3), 21.9 mV at u_seq.g_bank[4].u_ram.u_macro (193.46, 17.664)
+
+The requested 32 um pitch passes on 1.1 with 1.4 points left on VDD, and the 50 um comparison fails at the
+same bank as on 1.0. The bump request stays at 32 um.
