@@ -812,8 +812,7 @@ package arlb_ref;
       if (cls == 0) begin
         events[S_CONFIG_ERRORS].push_back(d.out_ps);
         if (status != ST_BAD_ADDR) return $sformatf("read of 0x%05h: status expected 5 got %0d", addr, status);
-        // Read data is zero, or the ignored bits as accepted.
-        if (got != 0 && got !== d.data[63:32]) return $sformatf("read of 0x%05h: bad-address data 0x%08h", addr, got);
+        if (got !== 32'd0) return $sformatf("read of 0x%05h: bad-address data 0x%08h, not zero", addr, got);
         return "";
       end
       if (status != ST_READ) return $sformatf("read of 0x%05h: status expected 3 got %0d", addr, status);

@@ -146,9 +146,66 @@ module arlb_tb;
   longint      meas_outputs = 0;
   longint      meas_cycles = 0;
 
+  // CROSSING QUEUES SEEN FROM THE LINK
+  localparam int QUEUE_DEPTH = 8;
+  longint      cong_taken = 0;              // words accepted since the last core reset
+  longint      ack_taken = 0;
+  bit          cong_was_ready = 0;
+  bit          ack_was_ready = 0;
+  longint      cong_first_fall = -1;        // words taken before the first fall after a core reset
+  longint      ack_first_fall = -1;
+  bit [15:0]   cong_full_at = '0;           // read positions at which a queue was seen full
+  bit [15:0]   ack_full_at = '0;
+
+  // FORWARDING SLOTS
+  localparam int FORWARD_GROUP  = 900;   // path p, copy j: FORWARD_GROUP + 4 * p + j
+  localparam int FORWARD_COPIES = 4;
+  localparam int FORWARD_SLOTS  = 9;
+
+  typedef struct {
+    longint e0;
+    longint take;
+    int     group;
+    int     path;
+  } forward_note_t;
+
+  class forward_lookup;
+    desc_rec first;
+    desc_rec second;
+    bit      is_write = 1'b0;
+    int      note = -1;
+    longint  planned = -1;
+    int      mode = 0;
+    longint  issue = -1;
+    int      slot = -1;
+    bit      pressure = 1'b0;
+    bit      counted = 1'b0;
+  endclass
+
+  bit            forward_on = 0;
+  int            forward_mode = 0;        // 0 lookups at c0 + 1, 1 at c0, 2 none
+  bit            forward_pressure = 0;
+  bit            forward_drain = 0;
+  forward_note_t forward_notes [$];
+  int            forward_next_take = 0;
+  int            forward_head = 0;
+  int            forward_tallied = 0;
+  longint        forward_last_take = -100;
+  bit            forward_last_write = 0;
+  longint        forward_last_issue = -100;
+  forward_lookup forward_items [$];
+  int            forward_cost [PATHS][FORWARD_COPIES];
+  int            forward_copy [PATHS];
+  int            forward_message = 0;
+  int            forward_hits [2][FORWARD_SLOTS][PATHS][2][2];   // kind, slot, path, lane, back-pressure
+  int            forward_early = 0;
+
   // TIME AND EDGES
+  // The simulator drops the fraction of $realtime inside a cast, so the time goes through a real first.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real ns;
+    ns = $realtime;
+    return longint'(ns * 1000.0);
   endfunction
 
   task automatic delay_ps(longint ps);
@@ -284,7 +341,7 @@ module arlb_tb;
 
   function automatic desc_rec cfg_read(int addr);
     desc_rec r;
-    r = make_config(KIND_READ, addr, (addr_class(addr) == 0) ? 32'd0 : gen.word());
+    r = make_config(KIND_READ, addr, gen.word());
     stim_q.push_back(r);
     return r;
   endfunction
@@ -347,7 +404,7 @@ module arlb_tb;
         2: addr = gen.below(12);
         default: addr = 'h28 + gen.below(64);
       endcase
-      return make_config(KIND_READ, addr, (addr_class(addr) == 0) ? 32'd0 : gen.word());
+      return make_config(KIND_READ, addr, gen.word());
     end
     pick -= pct_read_reg;
     if (pick < pct_write_entry) begin
@@ -675,8 +732,27 @@ module arlb_tb;
     if (in_reset) begin
       if (lnk_cong_ready !== 1'b0 || lnk_ack_ready !== 1'b0)
         mismatch($sformatf("link edge %0d: link ready high in reset", n));
+      cong_was_ready = 1'b0;
+      ack_was_ready = 1'b0;
       return;
     end
+
+    // A ready falls only for lack of room. A core reset empties both queues, so a queue has taken
+    // at least eight words since then when its ready falls, and its read pointer is eight behind.
+    if (cong_was_ready && lnk_cong_ready === 1'b0) begin
+      if (cong_taken < QUEUE_DEPTH)
+        mismatch($sformatf("link edge %0d: lnk_cong_ready fell after %0d words since the core reset", n, cong_taken));
+      if (cong_first_fall < 0) cong_first_fall = cong_taken;
+      cong_full_at[(cong_taken - QUEUE_DEPTH) % 16] = 1'b1;
+    end
+    if (ack_was_ready && lnk_ack_ready === 1'b0) begin
+      if (ack_taken < QUEUE_DEPTH)
+        mismatch($sformatf("link edge %0d: lnk_ack_ready fell after %0d words since the core reset", n, ack_taken));
+      if (ack_first_fall < 0) ack_first_fall = ack_taken;
+      ack_full_at[(ack_taken - QUEUE_DEPTH) % 16] = 1'b1;
+    end
+    cong_was_ready = lnk_cong_ready === 1'b1;
+    ack_was_ready = lnk_ack_ready === 1'b1;
 
     if (cong_ready_limit < 0 && lnk_cong_ready !== 1'b1) cong_low_a = a;
     if (ack_ready_limit < 0 && lnk_ack_ready !== 1'b1) ack_low_a = a;
@@ -698,12 +774,15 @@ module arlb_tb;
     end
 
     if (lnk_cong_valid && lnk_cong_ready === 1'b1) begin
+      cong_taken++;
       model.note_accept(a, core_edge_after(a), lnk_cong_data);
+      if (forward_on) forward_note_accepted(a, lnk_cong_data);
       last_note_a = a;
       if (lnk_cong_data === cong_mark) cong_mark_a = a;
       cong_live = 1'b0;
     end
     if (lnk_ack_valid && lnk_ack_ready === 1'b1) begin
+      ack_taken++;
       model.ack_accept(a, core_edge_after(a), lnk_ack_data);
       last_ack_a = a;
       if (lnk_ack_data === ack_mark) ack_mark_a = a;
@@ -774,6 +853,10 @@ module arlb_tb;
       last_ack_a = 0;
       cong_low_a = -1;
       ack_low_a = -1;
+      cong_taken = 0;
+      ack_taken = 0;
+      cong_first_fall = -1;
+      ack_first_fall = -1;
     end
     if (link) rst_link_n = 1'b0;
     reset_assert_ps = now_ps();
@@ -1168,7 +1251,77 @@ module arlb_tb;
     for (int m = 200; m < 520; m++) ack_all(m);
     for (int m = 600; m < 604; m++) ack_all(m);
     audit();
+    cost_bits();
     pair_ties();
+  endtask
+
+  // Two valid candidates whose costs differ in one bit. With WEIGHT at 15 and no in-flight term a
+  // cost is 15 times the remote cost plus the bias, so every cost up to 4,080 can be set. Path i
+  // is minimal and takes BIAS[c][7:0], path j takes BIAS[c][15:8].
+  task automatic cost_bits();
+    desc_rec r;
+    desc_rec pair [$];
+    logic [31:0] saved_weight [4];
+    logic [31:0] saved_bias [4];
+    int group;
+    int cls;
+    int low;
+    int message;
+    int target [2];
+    int remote [2];
+    int bias [2];
+
+    // weights of 15
+    wait_idle(20);
+    for (int c = 0; c < 4; c++) begin
+      saved_weight[c] = model.weight[c];
+      saved_bias[c] = model.bias[c];
+      r = cfg_write(A_WEIGHT + c, 15);
+    end
+    set_reg(A_INFLIGHT_SHIFT, 31);
+
+    // one group per pair of paths
+    group = 800;
+    message = 0;
+    for (int i = 0; i < PATHS; i++)
+      for (int j = i + 1; j < PATHS; j++) begin
+        for (int q = 0; q < PATHS; q++)
+          if (q != i && q != j) r = cfg_write(entry_addr(q, group), entry_word(0, 0, 0, 0));
+        for (int b = 0; b < 12; b++)
+          for (int order = 0; order < 2; order++) begin
+            low = gen.range(0, 4080 - (1 << b)) & ~(1 << b);
+            target[0] = (order == 0) ? low : low | (1 << b);
+            target[1] = (order == 0) ? low | (1 << b) : low;
+            for (int k = 0; k < 2; k++) begin
+              remote[k] = (target[k] / 15 > 255) ? 255 : target[k] / 15;
+              bias[k] = target[k] - 15 * remote[k];
+            end
+            cls = (2 * b + order) % 4;
+            r = cfg_write(A_BIAS + cls, {16'd0, 8'(bias[1]), 8'(bias[0])});
+            r = cfg_write(entry_addr(i, group), entry_word(1, 1, 0, remote[0]));
+            r = cfg_write(entry_addr(j, group), entry_word(1, 0, 0, remote[1]));
+            for (int k = 0; k < 2; k++) begin
+              r = route(group, 680 + message % 64, cls, 64);
+              r.exp_path = (order == 0) ? i : j;
+              pair.push_back(r);
+              message++;
+            end
+          end
+        group++;
+      end
+    wait_idle(20);
+
+    // each case on both lanes
+    for (int k = 0; k < pair.size(); k += 2)
+      if (pair[k].lane == pair[k + 1].lane)
+        mismatch($sformatf("%s: cost-bit case decided on lane %0d only", pair[k].describe(), pair[k].lane));
+    // registers as found
+    for (int m = 680; m < 744; m++) ack_all(m);
+    for (int c = 0; c < 4; c++) begin
+      r = cfg_write(A_WEIGHT + c, saved_weight[c]);
+      r = cfg_write(A_BIAS + c, saved_bias[c]);
+    end
+    audit();
   endtask
 
   // Every two paths tie at the lowest cost, even and odd, with each lane's pointer at every value.
@@ -1294,6 +1447,367 @@ module arlb_tb;
              model.notes_seen, model.lookups_first_edge, model.lookups_free);
     if (model.lookups_first_edge == 0 || model.lookups_free == 0) mismatch("visibility window not covered");
     audit();
+    forward_slots();
+  endtask
+
+  // FORWARDING FROM EVERY PENDING SLOT
+  // The bench keeps its own account of the table writer's schedule from the link words it saw
+  // accepted, and takes the pending slot of each lookup from it.
+
+  function automatic void forward_note_accepted(longint a, logic [63:0] word);
+    forward_note_t x;
+    x.e0 = core_edge_after(a);
+    x.take = -1;
+    x.group = int'(word[9:0]);
+    x.path = int'(word[12:10]);
+    forward_notes.push_back(x);
+  endfunction
+
+  // Slot of note x as loaded at edge e, one edge after the last step: 0 engine, 1 to 8 queue,
+  // -1 written to the banks, -2 not yet synchronized.
+  function automatic int forward_slot_of(int x, longint e);
+    if (forward_notes[x].take >= 0 && forward_notes[x].take < e) return (e <= forward_notes[x].take + 3) ? 0 : -1;
+    if (forward_notes[x].e0 + 2 > e) return -2;
+    return 1 + x - forward_next_take;
+  endfunction
+
+  function automatic bit forward_waiting(longint n);
+    return forward_next_take < forward_notes.size() && forward_notes[forward_next_take].e0 + 2 <= n;
+  endfunction
+
+  function automatic bit forward_accepted(forward_lookup item, longint n);
+    if (item.first.acc_edge == 0 || item.first.acc_edge > n - 1) return 1'b0;
+    if (item.second == null) return 1'b1;
+    return item.second.acc_edge != 0 && item.second.acc_edge <= n - 1;
+  endfunction
+
+  // Engine and issue decisions at edge n. An operation taken at t claims the bank port at t + 1
+  // and t + 3, and no pair issues at a claimed edge.
+  function automatic void forward_step(longint n);
+    forward_lookup head;
+    bit claimed;
+    bit idle;
+    bit write_taken;
+
+    claimed = (n - forward_last_take == 1) || (n - forward_last_take == 3);
+    idle = n >= forward_last_take + 4;
+    head = null;
+    for (; forward_head < forward_items.size(); forward_head++)
+      if (forward_items[forward_head].issue < 0) begin
+        head = forward_items[forward_head];
+        break;
+      end
+
+    write_taken = 1'b0;
+    if (head != null) begin
+      if (head.is_write && forward_accepted(head, n) && idle && forward_last_issue <= n - 3 &&
+          !(forward_last_write && forward_waiting(n - 1))) begin
+        head.issue = n;
+        write_taken = 1'b1;
+        forward_last_take = n;
+        forward_last_write = 1'b1;
+        forward_last_issue = n;
+      end
+    end
+    if (!write_taken && idle && forward_waiting(n)) begin
+      forward_notes[forward_next_take].take = n;
+      forward_next_take++;
+      forward_last_take = n;
+      forward_last_write = 1'b0;
+    end
+
+    if (head != null) begin
+      if (!head.is_write && forward_accepted(head, n) && !claimed) begin
+        head.issue = n;
+        forward_last_issue = n;
+        if (head.note >= 0 && head.note < forward_notes.size()) head.slot = forward_slot_of(head.note, n + 1);
+      end
+    end
+  endfunction
+
+  // paths weighted by missing slots
+  function automatic void forward_send_note();
+    int weight [PATHS];
+    int total;
+    int pick;
+    int p;
+    int j;
+    total = 0;
+    for (int q = 0; q < PATHS; q++) begin
+      weight[q] = 1;
+      for (int s = 0; s < FORWARD_SLOTS; s++)
+        if (forward_hits[0][s][q][0][forward_pressure] == 0 || forward_hits[0][s][q][1][forward_pressure] == 0) weight[q] += 4;
+      total += weight[q];
+    end
+    pick = gen.below(total);
+    p = 0;
+    while (pick >= weight[p]) begin
+      pick -= weight[p];
+      p++;
+    end
+    j = forward_copy[p] % FORWARD_COPIES;
+    forward_copy[p]++;
+    forward_cost[p][j] = (forward_cost[p][j] == 0) ? 200 : 0;
+    note(FORWARD_GROUP + FORWARD_COPIES * p + j, p, forward_cost[p][j]);
+  endfunction
+
+  // bursts into an empty or a full queue
+  function automatic void forward_feed(longint n);
+    int count;
+    if (forward_mode == 2 || cong_q.size() > 0 || cong_live) return;
+    if (forward_drain && (forward_next_take < forward_notes.size() || n < forward_last_take + 4)) return;
+    count = gen.range(1, 16);
+    for (int b = 0; b < count; b++) forward_send_note();
+    forward_drain = gen.chance(50);
+  endfunction
+
+  // group of the word that the next link edge accepts, if its c0 is n + 1
+  function automatic int forward_predict(longint n);
+    if (!cong_live || lnk_cong_ready !== 1'b1) return -1;
+    if (core_edge_after(next_link_edge(now_ps())) != n + 1) return -1;
+    return int'(lnk_cong_data[9:0]);
+  endfunction
+
+  function automatic bit forward_waiting_item();
+    if (forward_items.size() == 0) return 1'b0;
+    return forward_items[forward_items.size() - 1].issue < 0;
+  endfunction
+
+  function automatic int forward_outstanding();
+    int count;
+    count = 0;
+    for (int i = forward_items.size() - 1; i >= 0 && i >= forward_items.size() - 40; i--) begin
+      if (!forward_items[i].first.out_done) count++;
+      else if (!forward_items[i].is_write) count += !forward_items[i].second.out_done;
+    end
+    return count;
+  endfunction
+
+  function automatic forward_lookup forward_pair(int group, longint n);
+    forward_lookup item;
+    item = new();
+    item.first = route(group, forward_message % MESSAGES);
+    item.second = route(group, (forward_message + 1) % MESSAGES);
+    forward_message += 2;
+    item.planned = n + 1;
+    item.mode = forward_mode;
+    item.pressure = ready_pct[0] == 0;
+    forward_items.push_back(item);
+    return item;
+  endfunction
+
+  function automatic void forward_offer(longint n);
+    forward_lookup item;
+    int group;
+
+    if (forward_mode == 2) return;
+
+    // back-pressure, at most eight pairs held
+    if (forward_pressure) begin
+      if (forward_outstanding() >= 8) begin
+        ready_pct[0] = 100;
+        ready_pct[1] = 100;
+      end else if (forward_outstanding() == 0) begin
+        ready_pct[0] = 0;
+        ready_pct[1] = 0;
+      end
+      if (ready_pct[0] != 0) return;
+    end
+    if (stim_q.size() > 0 || offer_live) return;
+    if (forward_waiting_item()) return;
+
+    // A config write taken between two notifications keeps the queue from draining for eight
+    // cycles. Without it the queue refills too late to show a lookup its eighth word.
+    if (forward_mode == 0 && forward_last_take == n - 2 && !forward_last_write && forward_last_issue <= n - 1 &&
+        forward_notes.size() - forward_next_take >= 5) begin
+      item = new();
+      item.is_write = 1'b1;
+      item.first = cfg_write(entry_addr(gen.below(PATHS), 1000 + gen.below(16)), entry_word(1, 0, 0, gen.below(256)));
+      item.first.exp_status = ST_WRITTEN;
+      forward_items.push_back(item);
+      return;
+    end
+
+    // pair of the notified group
+    if (forward_mode == 0) begin
+      for (int i = forward_notes.size() - 1; i >= 0 && forward_notes[i].e0 >= n; i--)
+        if (forward_notes[i].e0 == n) begin
+          item = forward_pair(forward_notes[i].group, n);
+          item.note = i;
+          break;
+        end
+    end else begin
+      group = forward_predict(n);
+      if (group >= 0) begin
+        item = forward_pair(group, n);
+        item.note = forward_notes.size();
+      end
+    end
+  endfunction
+
+  // cases reached by pairs accepted exactly at c0 + 1
+  function automatic void forward_tally();
+    forward_lookup item;
+    for (; forward_tallied < forward_items.size(); forward_tallied++)
+      if (!forward_items[forward_tallied].counted) break;
+    for (int i = forward_tallied; i < forward_items.size(); i++) begin
+      item = forward_items[i];
+      if (item.is_write) begin
+        item.counted = 1'b1;
+        continue;
+      end
+      if (item.counted || !item.first.out_done || !item.second.out_done) continue;
+      item.counted = 1'b1;
+      if (item.note < 0 || item.note >= forward_notes.size()) continue;
+      if (item.first.acc_edge != item.planned || item.second.acc_edge != item.planned) continue;
+      if (item.mode == 1) begin
+        if (item.first.acc_edge == forward_notes[item.note].e0) forward_early++;
+        continue;
+      end
+      if (item.slot < 0 || item.first.acc_edge != forward_notes[item.note].e0 + 1) continue;
+      forward_hits[0][item.slot][forward_notes[item.note].path][item.first.lane][item.pressure]++;
+      forward_hits[0][item.slot][forward_notes[item.note].path][item.second.lane][item.pressure]++;
+    end
+  endfunction
+
+  task automatic forward_control();
+    longint n;
+    forever begin
+      @(posedge clk_core);
+      delay_ps(50);
+      if (!forward_on) continue;
+      n = core_edges - 1;
+      forward_step(n);
+      forward_feed(n);
+      forward_offer(n);
+    end
+  endtask
+
+  function automatic bit forward_complete(int pressure);
+    for (int s = 0; s < FORWARD_SLOTS; s++)
+      for (int p = 0; p < PATHS; p++)
+        for (int l = 0; l < 2; l++)
+          if (forward_hits[0][s][p][l][pressure] == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Lookups at c0 + 1 (mode 0) or at c0 (mode 1). A phase at c0 + 1 ends once every slot, path
+  // and lane is reached, or after the given cycles.
+  task automatic forward_phase(int mode, bit pressure, int budget);
+    longint stop;
+    wait_idle(20);
+    forward_notes.delete();
+    forward_items.delete();
+    forward_head = 0;
+    forward_tallied = 0;
+    forward_next_take = 0;
+    forward_last_take = -100;
+    forward_last_issue = -100;
+    forward_last_write = 1'b0;
+    forward_mode = mode;
+    forward_pressure = pressure;
+    forward_on = 1'b1;
+    stop = core_edges + budget;
+    while (core_edges < stop) begin
+      cycles(100);
+      if (mode == 0) begin
+        forward_tally();
+        if (forward_complete(pressure)) break;
+      end
+    end
+
+    // last lookups issue under the schedule
+    forward_mode = 2;
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    stop = core_edges + 400;
+    while ((cong_q.size() > 0 || cong_live || forward_waiting_item()) && core_edges < stop)
+      @(posedge clk_core);
+    cycles(20);
+    wait_idle(20);
+    forward_on = 1'b0;
+    forward_tally();
+  endtask
+
+  // config writes, pair ahead and pair behind
+  task automatic forward_entry_writes();
+    desc_rec r;
+    desc_rec w;
+    desc_rec after [2];
+    int group;
+    int j;
+    for (int pressure = 0; pressure < 2; pressure++)
+      for (int p = 0; p < PATHS; p++) begin
+        j = forward_copy[p] % FORWARD_COPIES;
+        forward_copy[p]++;
+        group = FORWARD_GROUP + FORWARD_COPIES * p + j;
+        forward_cost[p][j] = (forward_cost[p][j] == 0) ? 200 : 0;
+        ready_pct[0] = pressure ? 0 : 100;
+        ready_pct[1] = ready_pct[0];
+        r = route(group, forward_message++ % MESSAGES);
+        r = route(group, forward_message++ % MESSAGES);
+        w = cfg_write(entry_addr(p, group), entry_word(1, p < 2, 0, forward_cost[p][j]));
+        w.exp_status = ST_WRITTEN;
+        after[0] = route(group, forward_message++ % MESSAGES);
+        after[1] = route(group, forward_message++ % MESSAGES);
+        cycles(30);
+        ready_pct[0] = 100;
+        ready_pct[1] = 100;
+        wait_idle(10);
+        if (after[0].acc_edge == w.acc_edge && after[1].acc_edge == w.acc_edge + 1)
+          for (int k = 0; k < 2; k++) forward_hits[1][0][p][after[k].lane][pressure]++;
+      end
+  endtask
+
+  // Path p of group FORWARD_GROUP + 4 * p + j toggles between cost 0 and 200 while the other
+  // paths stay at 100, so that each update changes the choice.
+  task automatic forward_slots();
+    desc_rec r;
+    string update;
+    string pressure;
+    int missed;
+
+    // exact choices
+    set_reg(A_CTRL, 0);
+    set_reg(A_INFLIGHT_SHIFT, 31);
+    set_reg(A_WEIGHT + 0, 1);
+    set_reg(A_BIAS + 0, 0);
+    for (int p = 0; p < PATHS; p++)
+      for (int j = 0; j < FORWARD_COPIES; j++) begin
+        forward_cost[p][j] = 0;
+        for (int q = 0; q < PATHS; q++)
+          if (q != p) r = cfg_write(entry_addr(q, FORWARD_GROUP + FORWARD_COPIES * p + j), entry_word(1, q < 2, 0, 100));
+      end
+    wait_idle(20);
+
+    // notifications and config writes
+    forward_entry_writes();
+    fork
+      forward_control();
+    join_none
+    forward_phase(0, 1'b0, 10000);
+    forward_phase(0, 1'b1, 10000);
+    forward_phase(1, 1'b0, 1500);
+    forward_phase(1, 1'b1, 1500);
+
+    // cases missed
+    missed = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int s = 0; s < ((kind == 0) ? FORWARD_SLOTS : 1); s++)
+        for (int p = 0; p < PATHS; p++)
+          for (int l = 0; l < 2; l++)
+            for (int b = 0; b < 2; b++)
+              if (forward_hits[kind][s][p][l][b] == 0) begin
+                missed++;
+                update = (kind == 0) ? "notification" : "config write";
+                pressure = b ? "with" : "without";
+                if (missed <= 10)
+                  mismatch($sformatf("forwarding of a %s from slot %0d to path %0d on lane %0d %s back-pressure not reached",
+                                     update, s, p, l, pressure));
+              end
+    $display("visibility: forwarding hit %0d of 240 slot, path, lane and back-pressure cases, %0d pairs at c0",
+             240 - missed, forward_early);
+    if (forward_early == 0) mismatch("no lookup was accepted at c0 of its notification");
   endtask
 
   // Acknowledge every number of a message that the model holds outstanding.
@@ -1347,6 +1861,165 @@ module arlb_tb;
           ack_q.push_back(ack_word(1, full, model.oldest_seq[full], 1, 0, 0, 0));
         end
         wait_idle(10);
+      end
+    end
+  endtask
+
+  // Runs that start 64 or more numbers behind or ahead of a full window, in every sequence bank.
+  // The low six bits of each distance look like a run inside the window. Every run is an error that
+  // changes nothing, so the next descriptor of the message waits until a good run comes.
+  task automatic far_runs();
+    desc_rec r;
+    int m;
+    int oldest;
+    int next;
+    int first [$];
+    int count [$];
+    for (int b = 0; b < 8; b++) begin
+      m = 768 + 8 * b;
+      ack_all(m);
+      wait_idle(10);
+      for (int k = 0; k < WINDOW; k++) r = route(gen.below(256), m);
+      wait_idle(10);
+
+      oldest = model.oldest_seq[m];
+      next = model.next_seq[m];
+      first = '{oldest - 64, oldest - 59, oldest - 121, oldest - 32768, next + 32, next + 44, next + 4080};
+      count = '{1, 4, 2, 1, 2, 3, 5};
+      foreach (first[i]) ack_q.push_back(ack_word(1, m, first[i] & 'hFFFF, count[i], 0, 0, 0));
+      wait_link_quiet();
+
+      watch = route(gen.below(256), m);
+      cycles(60);
+      if (watch.out_done) mismatch($sformatf("message %0d left with a full window after runs far from it", m));
+      ack_q.push_back(ack_word(1, m, oldest, 1, 0, 0, 0));
+      wait_idle(ACK_SETTLE);
+      watch = null;
+      r = cfg_read(A_STAT + S_ACK_ERRORS);
+      wait_idle(10);
+    end
+  endtask
+
+  // A same-message pair takes the last two numbers of a window that holds 30, and one run follows
+  // at eight offsets from the pair, each at three phases of the link edge that takes the run, so
+  // that in some of them the run is read one or two cycles after the pair whatever the latency of
+  // the crossing. The run frees the oldest number, so the next descriptor must be served. Half of
+  // the runs start one number below the window, which is an error that still frees the oldest.
+  task automatic pair_then_run();
+    desc_rec r;
+    desc_rec following;
+    int m;
+    int oldest;
+    bit late;
+    longint take_ps;
+    longint pair_ps;
+    longint phase;
+    longint center;
+    logic [63:0] w;
+    for (int b = 0; b < 8; b++) begin
+      m = 832 + 8 * b;
+      ack_all(m);
+      wait_idle(10);
+
+      // pairs of two messages of the bank, so that m is read every second cycle
+      for (int k = 0; k < WINDOW - 2; k++) begin
+        r = route(gen.below(256), m);
+        r = route(gen.below(256), m + 64);
+      end
+      wait_idle(10);
+      ack_all(m + 64);
+      wait_idle(10);
+
+      for (int j = 0; j < 48; j++) begin
+        late = j >= 24;
+        oldest = model.oldest_seq[m];
+        w = ack_word(1, m, (oldest - int'(late)) & 'hFFFF, 1 + int'(late), 0, 0, 0);
+
+        // link edge that takes the run, within an eighth of a core cycle of the chosen phase
+        center = core_period_ps * (2 * ((j / 8) % 3) + 1) / 6;
+        take_ps = next_link_edge(now_ps()) + 8 * link_period_ps;
+        forever begin
+          phase = (take_ps - core_start_ps) % core_period_ps - center;
+          if (phase < 0) phase = -phase;
+          if (phase < core_period_ps / 8 || core_period_ps - phase < core_period_ps / 8) break;
+          take_ps += link_period_ps;
+        end
+
+        // The run goes on the link one link edge before the edge that takes it, and the pair one
+        // core edge before the edge that accepts it.
+        pair_ps = core_edge_time(core_edge_after(take_ps) + j % 8 - 4) - core_period_ps;
+        if (pair_ps < take_ps - link_period_ps) begin
+          wait_until_ps(pair_ps - 30);
+          @(posedge clk_core);
+          r = route(gen.below(256), m);
+          r = route(gen.below(256), m);
+        end
+        wait_until_ps(take_ps - link_period_ps - 30);
+        @(posedge clk_link);
+        ack_q.push_back(w);
+        if (pair_ps >= take_ps - link_period_ps) begin
+          wait_until_ps(pair_ps - 30);
+          @(posedge clk_core);
+          r = route(gen.below(256), m);
+          r = route(gen.below(256), m);
+        end
+        following = route(gen.below(256), m);
+        for (int t = 0; t < 200 && !following.out_done; t++) cycles(1);
+        if (!following.out_done)
+          mismatch($sformatf("%s waits although a run freed its window", following.describe()));
+        wait_idle(10);
+
+        // back to 30 numbers outstanding
+        ack_q.push_back(ack_word(1, m, model.oldest_seq[m], 2, 0, 0, 0));
+        wait_idle(10);
+      end
+      wait_idle(ACK_SETTLE);
+      r = cfg_read(A_STAT + S_ACK_ERRORS);
+      wait_idle(10);
+    end
+  endtask
+
+  // A descriptor waits on a full window while config reads of STAT_ACK_RUNS issue behind it, one a
+  // cycle, and one run frees it at four offsets. The sequence unit serves a waiting request in the
+  // read-modify-write that applies the run, so its output follows the first read that counts the
+  // run by the same number of cycles in every bank and for every offset.
+  task automatic wake_timing();
+    desc_rec r;
+    desc_rec held;
+    desc_rec reads [$];
+    int m;
+    int counted;
+    int distance;
+    int reference;
+    reference = -1;
+    for (int b = 0; b < 8; b++) begin
+      m = 896 + 8 * b;
+      ack_all(m);
+      wait_idle(10);
+      for (int k = 0; k < WINDOW; k++) r = route(gen.below(256), m);
+      wait_idle(10);
+
+      for (int j = 1; j <= 4; j++) begin
+        held = route(gen.below(256), m);
+        reads.delete();
+        for (int k = 0; k < 24; k++) reads.push_back(cfg_read(A_STAT + S_ACK_RUNS));
+        while (!held.acc_edge) @(posedge clk_core);
+        cycles(j);
+        ack_q.push_back(ack_word(1, m, model.oldest_seq[m], 1, 0, 0, 0));
+        wait_idle(10);
+
+        counted = -1;
+        foreach (reads[k])
+          if (counted < 0 && reads[k].out[63:32] != reads[0].out[63:32]) counted = k;
+        distance = int'(held.shown_edge - held.acc_edge) - counted;
+        if (counted < 1) begin
+          mismatch($sformatf("%s: the run was counted by read %0d of the reads held behind it", held.describe(), counted));
+        end else if (reference < 0) begin
+          reference = distance;
+        end else if (distance != reference) begin
+          mismatch($sformatf("%s: output %0d cycles after the read that counted its run, %0d elsewhere",
+                             held.describe(), distance, reference));
+        end
       end
     end
   endtask
@@ -1431,6 +2104,14 @@ module arlb_tb;
     r = expect_read(A_STAT + S_ACK_ERRORS, errors_sent);
     wait_idle(20);
     audit();
+
+    // sequence banks, with the sweep off so that no issue cycle is lost
+    set_reg(A_CTRL, 0);
+    far_runs();
+    pair_then_run();
+    wake_timing();
+    set_reg(A_CTRL, 1);
+    audit();
   endtask
 
   task automatic test_link_reset();
@@ -1483,6 +2164,134 @@ module arlb_tb;
     cycles(100);
     stop_traffic();
     audit();
+    link_streams();
+  endtask
+
+  // FULL-RATE LINK STREAMS
+  // Every word has an effect of its own, so a word lost or taken twice by a crossing queue shows in
+  // an entry, a window, an in-flight counter or a statistic.
+
+  // Notifications in every link cycle, each to an entry of its own, with entry writes and routes
+  // that keep the table writer busy. Each entry is read back once the stream has settled.
+  task automatic note_stream(int words, int group_base);
+    desc_rec r;
+    set_reg(A_CTRL, 0);
+    for (int k = 0; k < words; k++) note(group_base + k / PATHS, k % PATHS, gen.below(256));
+    gen_group_lo = group_base + words / PATHS + 1;
+    gen_group_hi = gen_group_lo + 15;
+    pct_write_entry = 20;
+    pct_read_entry = 10;
+    auto_desc = 1'b1;
+    while (cong_q.size() > words / 2) @(posedge clk_link);
+    link_reset();
+    while (cong_q.size() > 0 || cong_live) @(posedge clk_link);
+    stop_traffic();
+    pct_write_entry = 0;
+    pct_read_entry = 0;
+    wait_idle(NOTE_SETTLE);
+    for (int k = 0; k < words; k++) r = cfg_read(entry_addr(k % PATHS, group_base + k / PATHS));
+    wait_idle(20);
+    r = cfg_write(A_CTRL, 1);
+    audit();
+  endtask
+
+  // Acknowledgments in every link cycle. Each run clears one number of a full window and each credit
+  // returns a byte count of its own. The windows are then filled once more, which stops the run if a
+  // number was left set.
+  task automatic ack_stream(int message_base);
+    desc_rec r;
+    int m;
+    int path;
+    int first [8];
+    int words;
+    longint left [PATHS];
+    logic [63:0] w;
+
+    ack_auto = 1'b0;
+    ag_clear();
+    for (int k = 0; k < 8 * WINDOW; k++) r = route(gen.below(GROUPS), message_base + k % 8, gen.below(4), gen.range(1000, 4000));
+    wait_idle(20);
+    ag_clear();
+    for (int p = 0; p < PATHS; p++) left[p] = model.inflight_now(p);
+    for (int i = 0; i < 8; i++) first[i] = model.oldest_seq[message_base + i];
+
+    words = 8 * WINDOW + 64;
+    for (int k = 0; k < words; k++) begin
+      path = 0;
+      for (int p = 1; p < PATHS; p++)
+        if (left[p] > left[path]) path = p;
+      if (k < 8 * WINDOW) begin
+        m = k % 8;
+        w = ack_word(1, message_base + m, first[m], 1, 1, path, 1 + k);
+        first[m] = (first[m] + 1) & 'hFFFF;
+      end else begin
+        case (k % 4)
+          0: w = ack_word(0, 0, 0, 1, 1, path, 1 + k);
+          1: w = ack_word(1, message_base + 8, gen.below(65536), gen.range(1, 32), 1, path, 1 + k);
+          2: w = ack_word(0, 0, 0, 1, 1, 6 + gen.below(2), 1 + k);
+          default: w = ack_word(0, 0, 0, 1, 0, 0, 0);
+        endcase
+      end
+      if (w[32] && int'(w[35:33]) < PATHS) left[path] -= 1 + k;
+      ack_q.push_back(w);
+    end
+    // routes of other messages alongside, acknowledged only after the stream
+    background(64, message_base + 16, message_base + 31);
+    ack_auto = 1'b0;
+    while (ack_q.size() > words / 2) @(posedge clk_link);
+    link_reset();
+    while (ack_q.size() > 0 || ack_live) @(posedge clk_link);
+    stop_traffic();
+    ack_auto = 1'b1;
+    wait_idle(ACK_SETTLE);
+    for (int p = 0; p < PATHS; p++) r = expect_read(A_INFLIGHT + p, model.inflight_now(p));
+    wait_idle(20);
+
+    // every window full once more
+    ack_auto = 1'b0;
+    for (int k = 0; k < 8 * WINDOW; k++) r = route(gen.below(GROUPS), message_base + k % 8);
+    wait_idle(20);
+    ag_clear();
+    for (int i = 0; i < 8; i++) ack_all(message_base + i);
+    ack_auto = 1'b1;
+    audit();
+  endtask
+
+  // Both queues filled while the core initializes after a reset, with the stream starting in a
+  // different link cycle each time. Runs for message 0 with nothing outstanding count as errors,
+  // and credits underflow, so each acknowledgment counts once. Each notification has an entry of
+  // its own.
+  task automatic init_fill(int rounds, int group_base);
+    desc_rec r;
+    int words;
+    for (int j = 0; j < rounds; j++) begin
+      core_reset();
+      delay_ps(j * link_period_ps);
+      words = 3 * QUEUE_DEPTH;
+      for (int k = 0; k < words; k++) begin
+        ack_q.push_back(ack_word(k % 2, 0, k, 1, k % 3 != 0, k % PATHS, 1 + k));
+        note(group_base + k / PATHS, k % PATHS, 1 + k);
+      end
+      wait_ready();
+      wait_idle(NOTE_SETTLE);
+      for (int k = 0; k < words; k++) r = cfg_read(entry_addr(k % PATHS, group_base + k / PATHS));
+      wait_idle(20);
+      audit();
+      $display("link_reset: after core reset %0d, %0d notifications and %0d acknowledgments taken before the first fall",
+               j, cong_first_fall, ack_first_fall);
+      if (cong_first_fall < 0 || ack_first_fall < 0) mismatch("a queue was not filled during the init sweep");
+    end
+  endtask
+
+  task automatic link_streams();
+    stop_traffic();
+    ack_auto = 1'b1;
+    wait_idle(20);
+    note_stream(324, 640);
+    ack_stream(720);
+    init_fill(3, 700);
+    $display("link_reset: notification queue seen full at %0d read positions (0x%04h), acknowledgment queue at %0d (0x%04h)",
+             $countones(cong_full_at), cong_full_at, $countones(ack_full_at), ack_full_at);
   endtask
 
   task automatic test_core_reset();
@@ -1596,6 +2405,110 @@ module arlb_tb;
     ready_pct[lane] = 100;
     stop_traffic();
     audit();
+    intake_fill();
+    audit();
+  endtask
+
+  // INTAKE OCCUPANCY
+  // With both dec_ready low nothing leaves, so the block fills up: two outputs in each lane's skid,
+  // PAIR_SLOTS pairs in the pair queue, and then the intake queue. Once the queues behind the intake
+  // are full, its occupancy is what is outstanding less what they hold.
+  localparam int BEYOND_INTAKE = 2 * 2 + 2 * 16;   // skids and pair queue, in descriptors
+  localparam int INTAKE_DEPTH  = 8;
+
+  longint      intake_serial_base = 0;
+  longint      intake_out_base = 0;
+
+  function automatic int intake_outstanding();
+    return int'((next_serial - intake_serial_base) - (outputs_total - intake_out_base));
+  endfunction
+
+  // desc_ready is high exactly when two intake entries are free. Each edge is judged after the
+  // scoreboard has taken it.
+  task automatic intake_window(int length, string where);
+    int held;
+    int entries;
+    bit expected;
+    repeat (length) begin
+      @(core_pre);
+      delay_ps(1);
+      held = intake_outstanding();
+      entries = (held > BEYOND_INTAKE) ? held - BEYOND_INTAKE : 0;
+      expected = entries <= INTAKE_DEPTH - 2;
+      if (desc_ready !== expected)
+        mismatch($sformatf("%s: desc_ready %b with %0d descriptors held, %0d of them in the intake",
+                           where, desc_ready, held, entries));
+    end
+  endtask
+
+  // One output leaves on each lane.
+  task automatic release_one();
+    @(posedge clk_core);
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    @(posedge clk_core);
+    ready_pct[0] = 0;
+    ready_pct[1] = 0;
+  endtask
+
+  task automatic intake_fill();
+    desc_rec r;
+    int message;
+    int singles;
+
+    stop_traffic();
+    slot_mode = 0;
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    wait_idle(30);
+    intake_serial_base = next_serial;
+    intake_out_base = outputs_total;
+    message = 300;
+
+    // pairs into a stalled block, until the intake is full
+    ready_pct[0] = 0;
+    ready_pct[1] = 0;
+    for (int k = 0; k < BEYOND_INTAKE + INTAKE_DEPTH + 2; k++) r = route(gen.below(GROUPS), message++);
+    cycles(80);
+    intake_window(30, "stalled block");
+    if (intake_outstanding() != BEYOND_INTAKE + INTAKE_DEPTH)
+      mismatch($sformatf("stalled block took %0d descriptors, not %0d", intake_outstanding(), BEYOND_INTAKE + INTAKE_DEPTH));
+
+    // one pair out at a time, and the waiting pair refills the intake
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 2; j++) r = route(gen.below(GROUPS), message++);
+      release_one();
+      cycles(30);
+      intake_window(20, "intake refilled by pairs");
+    end
+
+    // the intake emptied two entries at a time
+    while (stim_q.size() > 0 || offer_live) begin
+      release_one();
+      cycles(30);
+    end
+    for (int k = 0; k < INTAKE_DEPTH / 2; k++) begin
+      release_one();
+      cycles(30);
+      intake_window(10, "intake drained");
+    end
+
+    // lone descriptors in either slot, until the intake holds seven
+    singles = 0;
+    for (int k = 0; k < INTAKE_DEPTH + 2; k++) begin
+      r = route(gen.below(GROUPS), message++);
+      slot_one_next = (k % 2 == 1);
+      cycles(30);
+      if (r.acc_edge > 0) singles++;
+      intake_window(10, "lone descriptors");
+    end
+    if (intake_outstanding() != BEYOND_INTAKE + INTAKE_DEPTH - 1)
+      mismatch($sformatf("lone descriptors left %0d held, not %0d", intake_outstanding(), BEYOND_INTAKE + INTAKE_DEPTH - 1));
+
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+    wait_idle(30);
+    $display("intake: %0d of %0d lone descriptors taken into a stalled block", singles, INTAKE_DEPTH + 2);
   endtask
 
   task automatic test_sweep();

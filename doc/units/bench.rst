@@ -65,6 +65,9 @@ At the ports, in every cycle:
 - ``desc_ready`` rises within 300 cycles of a core release;
 - each link ready rises within four link cycles of a link release, and within twelve of a core release
   (see the readings below for a queue that was full);
+- a link ready that falls outside its resets has taken at least eight words of its stream since the last
+  core reset, because a core reset empties both crossing queues, each queue holds eight words, and a ready
+  falls only for lack of room;
 - no control output (``desc_ready``, ``dec_valid``, ``lnk_cong_ready``, ``lnk_ack_ready``) and no bit of
   a valid ``dec_data`` is unknown from the second core edge of the power-up reset on.
 
@@ -143,8 +146,15 @@ The interface does not settle the points below, and the bench reads them as foll
   sequence bank takes one cycle more. The bench holds such a pair to the eight cycles of the block's
   requirement, to one output edge, and to the older on lane 0.
 - A reserved descriptor (kind 3) is paired like a route, so it may leave on either lane.
-- For a config read with status 5, bits ``[63:32]`` may be zero or as accepted. The bench sends such
-  reads with those bits zero, so either reading passes.
+- For a config read with status 5, bits ``[63:32]`` are zero, as the interface's table of the output
+  descriptor gives. Every config read carries random bits ``[63:32]``, so a design that passed the accepted
+  bits through would fail.
+- ``desc_ready`` is registered and high exactly when two of the eight intake entries are free at the next
+  edge, outside reset and after the init sweeps (*Microarchitecture*, ``arlb_intake``). We take the
+  condition as exact, not only as a bound. With both lanes stalled the block holds 2 x 2 descriptors in the
+  output skids, 2 x 16 in the pair slots and 8 in the intake, 44 in all.
+- A waiting descriptor is checked against the read of ``STAT_ACK_RUNS`` that first counts the run that
+  frees it, relative to the other banks, not against a fixed cycle (see Sequence banks below).
 - ``STAT_ACK_RUNS`` may or may not count a run that also counts in ``STAT_ACK_ERRORS``.
 - An acknowledgment word with an erroneous run and a credit for path 6 or 7 counts twice in
   ``STAT_ACK_ERRORS``.
@@ -296,6 +306,135 @@ runs in the four-state simulator. The script fails when the simulator fails or c
 line is not ``BENCH PASS``, and when the run does not report at least 1,000 checked edges of each clock. A
 copy of the path bank model that returns X for every read made it fail, with ``dec_valid`` unknown.
 
+Tests for the mutant survivors
+------------------------------
+
+These tests were written for the survivors of the mutant draws on 1.0 and 1.1, and join existing runs.
+They go into the 1.0 bench, so the 1.1 bench carries them through ``eco/path_mask/tb.patch``. The table
+under Results names the test that catches each survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 12
+
+   * - Run
+     - Adds
+     - Review case
+   * - ``visibility``
+     - forwarding from every pending slot (0 to 8) into each of the six candidates on both lanes, with and
+       without back-pressure. Notification bursts of 1 to 16 words, config writes taken between two
+       notifications so that the queue fills to its last slot, and a pair of routes to the notified group
+       accepted at ``c0 + 1``, then in a second part at ``c0``. Config writes of each path entry with a pair
+       just ahead of the write and a pair just behind it. The run fails unless all 240 slot, path, lane and
+       back-pressure cases are reached.
+     - R5
+   * - ``regmap``
+     - for every two paths, every bit of the 12-bit cost and both orders, two valid candidates whose costs
+       differ in that bit alone, routed as a pair so that both lanes decide. All config reads carry random
+       bits ``[63:32]``, reads of undefined addresses included.
+     - none
+   * - ``window``
+     - in each of the eight sequence banks: seven runs 64 or more numbers behind or ahead of a full window
+       whose low six bits look like runs inside it, each an error that frees nothing. Pairs of two messages
+       of one bank, so that a row is read every second cycle. A same-message pair that takes the last two
+       numbers of a window holding 30, with one run at eight offsets and three link phases around it, so
+       that the run is read one and two cycles after the pair. A descriptor held by a full window with 24
+       reads of ``STAT_ACK_RUNS`` behind it, freed by one run at four offsets.
+     - none
+   * - ``link_reset``
+     - 324 notifications offered in every link cycle, each to an entry of its own, while entry writes and
+       routes keep the table writer busy and a link reset falls halfway, then every entry read back. 320
+       acknowledgments offered in every link cycle with a link reset halfway: 256 runs that each clear one
+       number of eight full windows with a credit of its own byte count, then credit-only words, erroneous
+       runs, credits for paths 6 and 7 and empty words. The in-flight counters are read exactly and the
+       windows filled again. Three core resets, each followed by both streams during the init sweep.
+     - R2
+   * - ``backpressure`` (seeds 1 and 2)
+     - both ``dec_ready`` held low until the block holds 44 descriptors (43 when fed single descriptors),
+       then one output per lane at a time while a pair waits, the intake emptied two entries at a time, and
+       lone descriptors in either slot until the intake holds seven. ``desc_ready`` is checked in every
+       settled cycle against the intake's occupancy, the descriptors held less the 36 that the output skids
+       and pair slots hold.
+     - none
+
+Forwarding slots
+~~~~~~~~~~~~~~~~
+
+The table writer shows its pending writes to the lanes in nine slots. Slot 0 holds the engine's operation,
+and slots 1 to 8 the synchronized notification queue, oldest first. A lookup forwards from the slots as
+they were loaded at ``I + 1``. The bench cannot see the slots, so it keeps its own account of the writer's
+schedule from the link words it saw accepted and the rules of the table writer notes:
+
+- A notification accepted at link edge ``a`` is synchronized at ``c0 + 1`` and can be taken by the engine
+  from ``c0 + 2``.
+- The engine takes one operation at an idle edge ``t`` and is idle again at ``t + 4``. It claims the bank
+  port at ``t + 1`` and ``t + 3``, and no lookup issues at those edges.
+- A config write at the head of the intake is taken instead of a notification once no pair issued at the
+  two edges before, unless the previous operation was also a config write.
+- A pair issues at the first unclaimed edge after its acceptance, behind everything older.
+- A notification taken at ``t`` is in slot 0 for the loads at ``t + 1`` to ``t + 3``. Before it is taken,
+  its slot is one more than the number of older notifications still in the queue.
+
+The sweep is off and the bench sends nothing else while these checks run, so the account is exact. A
+development copy of the bench that compared the account with the writer's own registers agreed on every
+take, on every issue over 15,486 edges and on the slot of all 2,231 lookups. That copy is not part of the
+bench.
+
+A queue that drains every four cycles never shows its eighth word to a lookup, because the link side sees a
+freed place only through its pointer synchronizer and registered ready, and refills it six or seven cycles
+after the pop. The bench therefore sends a config write to an unrelated group two edges after a
+notification is taken while the queue holds five or more words. The engine takes the write between two
+notifications, the queue fills, and the word that refills it is in slot 8 when the pair behind the write
+forwards. With these writes left out the run reached 216 of the 240 cases and failed on every slot 8 case.
+
+Path ``p`` of groups 900 + 4p to 903 + 4p toggles between cost 0 and 200 with each notification or config
+write, and the other five paths stay at 100, so that seeing or missing an update changes the chosen path.
+The model checks the choice exactly (``INFLIGHT_SHIFT`` = 31, ``BIAS[0]`` = 0). A pair counts for its slot
+only if it was accepted exactly at ``c0 + 1``, and each lane is taken from the port the route left on.
+
+Cost bits
+~~~~~~~~~
+
+With every ``WEIGHT`` at 15 and the in-flight term zero, each cost is 15 times the remote cost plus the
+bias, so any cost from 0 to 4,080 can be set exactly. Path ``i`` is a minimal entry and takes its bias from
+``BIAS[c][7:0]``, path ``j`` from ``BIAS[c][15:8]``, and the other four paths are invalid. The weights and
+biases found before the test are written back after it. A copy of the RTL whose compare of paths 2 and 5
+held bit 11 of path 5's cost at 0 passed ``regmap`` without these cases and failed with them.
+
+Sequence banks
+~~~~~~~~~~~~~~
+
+The three bank tests close the ``window`` run with ``CTRL[0]`` at 0, so that no sweep step takes an issue
+cycle. Bank ``b`` uses messages ``768 + 8b``, ``832 + 8b`` and ``896 + 8b``, whose ``message[5:3]`` is
+``b``, and no other test uses them.
+
+The interface leaves the cycle in which a run is applied free. The specification serves a waiting request
+in the read-modify-write that applies the run that frees it (*Sequence unit*). The reads of
+``STAT_ACK_RUNS`` issue one a cycle behind the waiting descriptor, so the first read that counts the run
+marks the cycle in which it was applied. The wake timing test requires the waiting descriptor's output to
+follow that read by the same number of cycles in every bank and at every offset. The first measurement is
+the reference, and on the RTL every one gives one cycle. This assumes that config reads issue one a cycle,
+which holds while no config write, notification or sweep step takes an issue cycle.
+
+Link streams and intake ready
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check failed on a planted fault in a copy of the RTL: reads of undefined addresses that echo bits
+``[63:32]`` (``regmap``, ``backpressure``, ``random``), crossing queues with room for six words (the link
+ready check), and for nine (entry reads and statistics of ``link_reset``), the acknowledgment queue alone
+with room for nine (the init-fill statistics), and the intake threshold at four entries (both
+``backpressure`` runs).
+
+Reset placement
+~~~~~~~~~~~~~~~
+
+The bench's time in picoseconds came from a cast of ``$realtime * 1000.0``, which in Verilator lost the
+fraction of a nanosecond. Resets then fell up to a nanosecond away from the planned point, and the rule of
+120 ps from either clock edge did not hold: ``+test=link_reset +seed=6`` failed with a link ready sampled
+high at the instant of its reset. The time now goes through a real variable first, and ``link_reset`` and
+``core_reset`` pass with seeds 1 to 7. The change moves the clock phases of every run, so the workload
+figure reads 1.85 where it read 1.86.
+
 Results
 -------
 
@@ -329,7 +468,15 @@ What is not checked
 - Sequence numbers past ``2^16``. The longest stream uses about 3,600 numbers of one message.
 - A stale age of 0 or 63, and changes to ``AGING`` while entries are aging.
 - ``scan_en`` high and ``scan_out``, which belong to the scan shift simulation.
-- ``desc_ready`` staying low while the queues are full. Only its effect on acceptance is seen.
+- ``desc_ready`` while outputs are leaving. It is checked only in cycles where both lanes have been
+  stalled long enough for the block to settle (``backpressure``).
+- The exact number of words that a link stream takes while the core side is stalled. The bench requires
+  at least eight. During the init sweep the design takes nine acknowledgments (eight in the queue and one
+  that the core side has already read) and eight notifications, and the documents give neither figure.
+- The acknowledgment queue full at any read position but 1. Once the sequence banks are initialized the
+  core side reads one acknowledgment a cycle, faster than the link can deliver, so the queue fills only
+  during the init sweep, after one word has been read. The notification queue is seen full at all sixteen
+  read positions, because the table writer is slower than the link.
 
 Running
 -------

@@ -1,4 +1,3 @@
-diff -ru a/tb/arlb_ref.sv b/tb/arlb_ref.sv
 --- a/tb/arlb_ref.sv
 +++ b/tb/arlb_ref.sv
 @@ -31,6 +31,7 @@
@@ -80,7 +79,7 @@ diff -ru a/tb/arlb_ref.sv b/tb/arlb_ref.sv
        else if (addr < A_BIAS) weight[addr - A_WEIGHT] = data;
        else bias[addr - A_BIAS] = data;
        if (addr == A_CTRL || addr == A_SWEEP_INTERVAL) add_epoch(d.acc_ps, d.out_ps);
-@@ -837,6 +847,7 @@
+@@ -836,6 +846,7 @@
          else if (addr == A_SWEEP_INTERVAL) lo = sweep_interval;
          else if (addr == A_AGING) lo = aging;
          else if (addr == A_INFLIGHT_SHIFT) lo = inflight_shift;
@@ -88,7 +87,6 @@ diff -ru a/tb/arlb_ref.sv b/tb/arlb_ref.sv
          else if (addr < A_BIAS) lo = weight[addr - A_WEIGHT];
          else lo = bias[addr - A_BIAS];
          hi = lo;
-diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
 --- a/tb/arlb_tb.sv
 +++ b/tb/arlb_tb.sv
 @@ -99,7 +99,9 @@
@@ -101,7 +99,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
  
    // LINK STREAMS
    logic [63:0] cong_q [$];
-@@ -359,10 +361,27 @@
+@@ -416,10 +418,27 @@
        addr = entry_addr((read_entry_path >= 0) ? read_entry_path : gen.below(PATHS), gen.range(gen_group_lo, gen_group_hi));
        return make_config(KIND_READ, addr, gen.word());
      end
@@ -129,7 +127,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
    // LINK WORDS
    function automatic logic [63:0] note_word(int group, int path, int cost);
      logic [63:0] w;
-@@ -492,6 +511,9 @@
+@@ -549,6 +568,9 @@
        mismatch($sformatf("%s: directed read expected 0x%08h got 0x%08h", r.describe(), r.exp_rdata, r.out[63:32]));
      if (r.exp_path >= 0 && (status != ST_ROUTED || int'(r.out[134:132]) != r.exp_path))
        mismatch($sformatf("%s: directed path expected %0d got status %0d path %0d", r.describe(), r.exp_path, status, r.out[134:132]));
@@ -139,7 +137,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
      if (status == ST_ROUTED && r.out[134:132] < PATHS && r.forbid_paths[r.out[134:132]])
        mismatch($sformatf("%s: path %0d must not be chosen here", r.describe(), r.out[134:132]));
    endfunction
-@@ -939,23 +961,35 @@
+@@ -1022,23 +1044,35 @@
    endtask
  
    task automatic test_workload();
@@ -177,7 +175,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
      $display("FIGURE decisions_per_cycle %0.2f", lowest);
    endtask
  
-@@ -1065,7 +1099,7 @@
+@@ -1148,7 +1182,7 @@
        r.exp_status = ST_READ;
        config_errors++;
      end
@@ -186,7 +184,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
              'h11800, 'h11BFF, 'h11C00, 'h11FFF, 'h12000, 'h1FFFF, 'h20000, 'hFFFFF};
      for (int k = 0; k < 6; k++) bad.push_back('h00100 + gen.below('hFF00));
      for (int k = 0; k < 6; k++) bad.push_back('h20000 + gen.below('hE0000));
-@@ -1133,6 +1167,15 @@
+@@ -1216,6 +1250,15 @@
      wait_idle(20);
      audit();
      cost_ties();
@@ -202,7 +200,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
    endtask
  
    // Candidates a few units apart, with random weights and biases, so that every bit of the cost
-@@ -1202,6 +1245,440 @@
+@@ -1355,6 +1398,440 @@
      audit();
    endtask
  
@@ -643,7 +641,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
    task automatic notify_rounds(int rounds, int group, int path, ref bit toggle);
      int burst;
      for (int i = 0; i < rounds; i++) begin
-@@ -1574,6 +2051,39 @@
+@@ -2383,6 +2860,39 @@
      r = expect_read(A_STAT + S_UNDERFLOW, 2);
      wait_idle(20);
      audit();
@@ -683,7 +681,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
    endtask
  
    task automatic test_backpressure();
-@@ -1675,6 +2185,63 @@
+@@ -2588,6 +3098,63 @@
      ack_auto = 1'b1;
    endtask
  
@@ -747,7 +745,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
    task automatic test_inflight();
      desc_rec r;
      set_reg(A_INFLIGHT_SHIFT, 4);
-@@ -1718,9 +2285,11 @@
+@@ -2631,9 +3198,11 @@
      ack_q.push_back(ack_word(0, 0, 0, 1, 1, 5, 64'hFF_FFFF));
      for (int m = 960; m < 976; m++) ack_all(m);
      audit();
@@ -759,7 +757,7 @@ diff -ru a/tb/arlb_tb.sv b/tb/arlb_tb.sv
      set_reg(A_SWEEP_INTERVAL, 16);
      set_reg(A_AGING, 32'h3C05);
      background(128, 0, 63);
-@@ -1744,7 +2313,18 @@
+@@ -2657,7 +3226,18 @@
      ready_pct[0] = 100;
      ready_pct[1] = 100;
      cycles(1000);
