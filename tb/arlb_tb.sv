@@ -2024,6 +2024,37 @@ module arlb_tb;
     end
   endtask
 
+  // In every sequence bank, runs on a full window whose last number is next_seq, one past the
+  // window, with odd and even lengths. Each run clears the numbers below next_seq and counts once in
+  // STAT_ACK_ERRORS. A second run then clears the rest of the window without error.
+  task automatic edge_runs();
+    desc_rec r;
+    int m;
+    int next;
+    int count [$];
+    count = '{3, 2, 31};
+    for (int b = 0; b < 8; b++) begin
+      m = 960 + 8 * b;
+      foreach (count[i]) begin
+        for (int k = 0; k < WINDOW; k++) r = route(gen.below(256), m);
+        wait_idle(10);
+
+        next = model.next_seq[m];
+        ack_q.push_back(ack_word(1, m, (next - count[i] + 1) & 'hFFFF, count[i], 0, 0, 0));
+        wait_link_quiet();
+        wait_idle(ACK_SETTLE);
+        r = expect_read(A_STAT + S_ACK_ERRORS, model.events[S_ACK_ERRORS].size());
+        wait_idle(10);
+
+        ack_q.push_back(ack_word(1, m, model.oldest_seq[m], WINDOW + 1 - count[i], 0, 0, 0));
+        wait_link_quiet();
+        wait_idle(ACK_SETTLE);
+        r = expect_read(A_STAT + S_ACK_ERRORS, model.events[S_ACK_ERRORS].size());
+        wait_idle(10);
+      end
+    end
+  endtask
+
   task automatic test_window();
     desc_rec r;
     desc_rec first;
@@ -2110,6 +2141,7 @@ module arlb_tb;
     far_runs();
     pair_then_run();
     wake_timing();
+    edge_runs();
     set_reg(A_CTRL, 1);
     audit();
   endtask

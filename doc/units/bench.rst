@@ -170,7 +170,7 @@ The interface does not settle the points below, and the bench reads them as foll
 Runs
 ----
 
-All twelve runs take about 2 s of Verilator time together. R1 to R10 are the findings of the plan review,
+All twelve runs take about 2.4 s of Verilator time together. R1 to R10 are the findings of the plan review,
 and S1 to S6 the cases of the second review, in the order of the design review page.
 
 .. list-table::
@@ -442,17 +442,73 @@ On the RTL every run passes. Over all runs, line coverage is 99.9% (808 of 809) 
 (308 of 309). The one point left is the default arm of the table writer's state decode, which no state code
 reaches.
 
-The mutant check catches 28 of 30 drawn mutants and 19 of 20 in control logic, in about five and a half
-minutes with four cores. No test can catch the three survivors:
+The mutant check of the sign-off draw catches 28 of 30 drawn mutants and 19 of 20 in control logic, on 1.0
+and on 1.1, in about seven minutes with three cores. Draws with seeds 2 and 3 catch 29 of 30, and 20 and 18
+of 20 (``runs/mutant_draws.rst``). The table lists every survivor that these draws left before the tests of
+the section above, and what each test now gives. ``scripts/mutant_trace`` compares every port at every core
+and link edge of all twelve runs with and without a mutant.
 
-- a stuck bit in the acknowledgment queue's room test on a push (``arlb_cdc_fifo``). The queue fills only
-  during the init sweep, when its read pointer is 1, and the changed bit matters only for read pointers of
-  4 to 7 or 12 to 15;
-- the lowest bit of path 4's cost forced to 1 in lane 0's compare of paths 0 and 4. It only lets path 0
-  beat path 4 in a tie that path 4 wins, and then both are winners, whose path numbers ORed give 4 again.
-  The same change in the compares of paths 1, 2 and 3 with path 4 fails the ``regmap`` run;
-- the load enable of a sequence bank's ``p2_hit2`` register stuck on. The register is read only when its
-  stage is valid, and it is always loaded then.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Draw, mutant
+     - Change
+     - Result
+   * - sign-off, 26
+     - acknowledgment queue: bit 2 of ``wr_pointer + 4'd1`` stuck at 0 in the room test of a push
+       (``arlb_cdc_fifo``)
+     - survives. The changed bit matters only when a push fills the queue at read pointers 4 to 7 or 12
+       to 15, and the queue fills only during the init sweep, at read pointer 1. Ports equal in all runs.
+   * - sign-off, 32
+     - lane 0: bit 0 of path 4's cost stuck at 1 in the compare with path 0 (``arlb_lane``)
+     - survives. In an even tie both paths become winners, whose numbers ORed give 4, the right answer.
+       The cost bit tests in ``regmap`` reach the tie. Ports equal in all runs.
+   * - sign-off, 111
+     - bank 1: load enable of ``p2_hit2`` stuck on (``arlb_seq``)
+     - survives. The register is read only in the cycle after it loads in both designs. Ports equal in
+       all runs. ``window`` fails on a copy with ``p2_hit2`` held at 0.
+   * - seed 2, 0
+     - lane 0: group compare of a pending slot stuck at 0 (``arlb_forward``)
+     - caught by ``visibility``, forwarding from slot 8
+   * - seed 2, 20
+     - lane 0: a path constant inverted in the forwarding select (``arlb_forward``)
+     - caught by ``visibility``, forwarding from slot 3 into path 3
+   * - seed 2, 10
+     - acknowledgment queue: read pointer synchronizer's first stage, bit 0 stuck at 0 (``arlb_sync``)
+     - survives. The only change at the ports is that ``lnk_ack_ready`` falls after eight words instead of
+       nine during the init sweep (``link_reset`` and ``core_reset`` differ there, the other runs are
+       equal). The interface gives no count of words, and every word is still applied.
+   * - seed 2, 17
+     - bank 3: ``p2_distance_high_zero`` never loaded (``arlb_seq``)
+     - caught by ``window``, far runs
+   * - seed 2, 27
+     - bank 7: ``given[1]`` stuck at 0 into ``p3_given`` (``arlb_seq``)
+     - caught by ``window``, a run read one cycle after a pair that took two numbers
+   * - seed 2, 21
+     - bit 1 of the ready threshold ``DEPTH - 2`` inverted (``arlb_intake``)
+     - caught by both ``backpressure`` runs, the stalled block takes 42 descriptors
+   * - seed 2, 98
+     - bank 6: ``p1_wake`` inverted (``arlb_seq``)
+     - caught by ``window``, wake timing
+   * - seed 3, 18
+     - bank 0: ``p2_count[0]`` stuck at 0 in the run's upper bound check (``arlb_seq``)
+     - caught by ``window``, runs that end exactly at ``next_seq`` (``STAT_ACK_ERRORS`` reads ``0xfe`` for
+       ``0xff``)
+   * - seed 3, 102
+     - lane 1: bit 0 of the status constant of a config write (``arlb_lane``)
+     - survives. Every config descriptor leaves alone on lane 0, which the bench checks for every output,
+       so lane 1 never issues a config write. Ports equal in all runs, on 1.0 and 1.1.
+   * - seed 3, 104
+     - lane 1: ``s1_lookup`` stuck at 1 (``arlb_lane``)
+     - survives. The flag only enables the load of the read registers, which routes load anyway. A
+       reserved descriptor then loads them too but uses no candidate (status 4, no sequence number, path
+       0, pointer unmoved). Ports equal in all runs, on 1.0 and 1.1. Whether the runs send a reserved
+       descriptor on lane 1 was not counted.
+
+The window test for survivor 18 sends, in each bank, a full window and one run whose last number is
+``next_seq``, of 3, 2 and 31 numbers, reads ``STAT_ACK_ERRORS`` exactly after the acknowledgment margin, and
+clears the window with a second run. It adds about 3,700 cycles to ``window``.
 
 What is not checked
 -------------------
