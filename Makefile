@@ -355,8 +355,10 @@ signoff:
 # DRC WINDOWS
 # Sign-off's DRC on this kit checks 68 of the die's 336 windows, a sample that its seed draws. Each seed in
 # DRC_SEEDS checks another sample of the ECO layout, in a folder of its own; make -j4 runs four side by side.
+# The forty seeds are those of the record in runs/path_mask_drc.rst.
 # scripts/drc_windows counts the distinct windows over the seeds and fails on a run without window files.
-DRC_SEEDS ?= 2 3 4
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 \
+             37 38 39 40
 DRC_JOBS  ?= 3
 PM_DRC_RUNS = $(addprefix $(BUILD)/signoff/pm_drc_seed,$(DRC_SEEDS))
 
