@@ -131,6 +131,8 @@ The other 159 windows were not checked by the deck. The sample is drawn without 
 windows around the new cells were checked only where the draw fell on them. The sign-off routing check and
 the router's own check cover every net.
 
+Forty seeds later checked 291 of the 336 windows with no judged violation (``runs/path_mask_drc.rst``).
+
 Second mutant draw
 ------------------
 
@@ -152,6 +154,6 @@ Its survivors, none in the mask logic:
 - ``arlb_intake.sv:173``: a bit of the ready threshold ``DEPTH - 2`` inverted;
 - ``arlb_seq.sv:378``: bank 6's ``p1_wake`` inverted (control).
 
-The first means that no bench run depends on lane 0 taking a pending write from the forwarding path, which
-the visibility rule needs. Each survivor calls for a better test in the bench. Those tests are not written,
-and these survivors stand open.
+The first means that no bench run depended on lane 0 taking a pending write from the forwarding path, which
+the visibility rule needs. The bench has since got a test for each survivor, and the same draw now catches
+29 of 30, with the synchronizer bit the one survivor (``runs/mutant_draws.rst``).
