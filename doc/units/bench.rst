@@ -443,8 +443,9 @@ On the RTL every run passes. Over all runs, line coverage is 99.9% (808 of 809) 
 reaches.
 
 The mutant check of the sign-off draw catches 28 of 30 drawn mutants and 19 of 20 in control logic, on 1.0
-and on 1.1, in about seven minutes with three cores. Draws with seeds 2 and 3 catch 29 of 30, and 20 and 18
-of 20 (``runs/mutant_draws.rst``). The table lists every survivor that these draws left before the tests of
+and on 1.1, in about seven minutes with three cores. The draw with seed 2 catches 29 of 30 and 20
+of 20, and the one with seed 3, with the test for its survivor 18, 30 of 30 and 18 of 20
+(``runs/mutant_draws.rst``). The table lists every survivor that these draws left before the tests of
 the section above, and what each test now gives. ``scripts/mutant_trace`` compares every port at every core
 and link edge of all twelve runs with and without a mutant.
 
