@@ -368,6 +368,39 @@ path-mask-drc: $(addsuffix /report.json,$(PM_DRC_RUNS))
 $(BUILD)/signoff/pm_drc_seed%/report.json: path_mask
 	signoff run signoff/arlb_path_mask.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
 
+# BENCH AT OTHER CORE PERIODS
+# The bench must pass, with every gate complete, at core periods other than the design's, so that a faster
+# speed grade can take it as it stands. bench-periods runs both releases' benches at each of BENCH_PERIODS
+# in both simulators, with the X check. mutant-draws makes the draws of DRAWS (release-seed, where seed
+# "signoff" is sign-off's own draw) on the design's period; period-draws makes those of PERIOD_DRAWS in a
+# copy of the tree whose design.json has clk_core at PERIOD. make -j3 runs three draws side by side.
+BENCH_PERIODS ?= 0.952 0.909 0.870
+DRAWS         ?= 1.0-signoff 1.1-signoff 1.0-2 1.1-2 1.0-3 1.1-3
+PERIOD        ?= 0.909
+PERIOD_DRAWS  ?= 1.1-signoff 1.1-2 1.1-3
+DRAW_JOBS     ?= 3
+DRAW_CONFIG_1.0 := signoff/arlb.toml
+DRAW_CONFIG_1.1 := signoff/arlb_path_mask.toml
+draw_seed = $(if $(filter signoff,$(1)),,--seed $(1))
+
+bench-periods: path-mask-src
+	BENCH_PERIODS="$(BENCH_PERIODS)" sh tb/periods.sh $(BUILD)/bench_periods 1.0=. 1.1=$(PM_SRC)
+
+mutant-draws: $(foreach d,$(DRAWS),$(BUILD)/draws/$(d)/done)
+
+$(BUILD)/draws/%/done: path-mask-src
+	rm -f $@
+	signoff run $(DRAW_CONFIG_$(firstword $(subst -, ,$*))) --only design,bench,mutants -j $(DRAW_JOBS) \
+	  $(call draw_seed,$(lastword $(subst -, ,$*))) --out $(@D)
+	touch $@
+
+period-draws:
+	scripts/period_copy $(PERIOD) $(BUILD)/period/$(PERIOD)
+	$(MAKE) -C $(BUILD)/period/$(PERIOD) -j $(words $(PERIOD_DRAWS)) mutant-draws DRAWS="$(PERIOD_DRAWS)" \
+	  DRAW_JOBS=$(DRAW_JOBS)
+
+.PHONY: bench-periods mutant-draws period-draws
+
 # CONTINUOUS INTEGRATION
 # The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on
 # router violations, unrouted nets or negative slack that tb/pending does not list. The own checks

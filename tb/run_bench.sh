@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-period=0.952
+period=$(sh tb/core_period.sh) || { echo "0 passed, 1 failed"; exit 1; }
 top=${ARLB_TB_OUT:-build/tb}
 out=$top/verilator
 mkdir -p "$out"
@@ -20,7 +20,12 @@ else
 fi
 
 # BUILD
-if ! verilator --binary --timing -Wno-fatal -j 4 --top-module arlb_tb -Mdir "$out" \
+# ARLB_TB_BIN names the folder of a bench already built from this tree, for runs at another period.
+bench=$out/Varlb_tb
+if [ -n "${ARLB_TB_BIN:-}" ]; then
+  bench=$ARLB_TB_BIN/Varlb_tb
+  [ -x "$bench" ] || { echo "no bench at $bench"; echo "0 passed, 1 failed"; exit 1; }
+elif ! verilator --binary --timing -Wno-fatal -j 4 --top-module arlb_tb -Mdir "$out" \
     -f "$rtl_list" -f tb/bench.f > "$out/build.log" 2>&1; then
   echo "build failed, see $out/build.log"
   echo "0 passed, 1 failed"
@@ -47,7 +52,7 @@ while read -r args; do
   fi
   log="$out/$name.log"
   start=$(date +%s.%N)
-  timeout 300 "$out/Varlb_tb" $args +period_ns=$period > "$log" 2>&1
+  timeout 300 "$bench" $args +period_ns=$period > "$log" 2>&1
   rc=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
@@ -60,5 +65,5 @@ while read -r args; do
   fi
 done < tests/cases/bench_runs.txt
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed at a core period of $period ns"
 [ $failed -eq 0 ]

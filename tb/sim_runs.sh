@@ -4,6 +4,7 @@ cd "$(dirname "$0")/.."
 
 out=${ARLB_TB_OUT:-build/tb}/sim_runs
 mkdir -p "$out"
+period=$(sh tb/core_period.sh) || { echo "0 passed, 1 failed"; exit 1; }
 
 # RTL FILE LIST
 rtl_list=$out/rtl.f
@@ -22,7 +23,7 @@ while read -r plusargs; do
   name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',=')
   log=$out/$(echo "$name" | tr ',=' '__').log
   # shellcheck disable=SC2086
-  tools/sim.sh -f "$rtl_list" -f tb/bench.f --seed 1 $plusargs +period_ns=0.952 > "$log" 2>&1
+  tools/sim.sh -f "$rtl_list" -f tb/bench.f --seed 1 $plusargs +period_ns=$period > "$log" 2>&1
   rc=$?
   last=$(grep -v '^\s*$' "$log" | tail -n 1)
   if [ $rc -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|MISMATCH\|%Error\|^ERROR' "$log"; then
@@ -34,5 +35,5 @@ while read -r plusargs; do
   fi
 done < tests/cases/bench_runs.txt
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed at a core period of $period ns"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

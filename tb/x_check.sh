@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 top=${ARLB_TB_OUT:-build/tb}
 mkdir -p "$top"
 log=$top/x_check.log
+period=$(sh tb/core_period.sh) || { echo "FAIL  x_check: no core period"; exit 1; }
 
 # RTL FILE LIST
 rtl_list=$top/x_check_rtl.f
@@ -19,7 +20,7 @@ else
 fi
 
 # FOUR-STATE RUN
-tools/sim.sh -f "$rtl_list" -f tb/bench.f --seed 1 +test=xcheck +period_ns=0.952 > "$log" 2>&1
+tools/sim.sh -f "$rtl_list" -f tb/bench.f --seed 1 +test=xcheck +period_ns=$period > "$log" 2>&1
 rc=$?
 
 # VERDICT
@@ -33,4 +34,4 @@ if [ $rc -ne 0 ] || [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|MISMATCH
   grep -m3 'MISMATCH\|Error\|ERROR' "$log"
   exit 1
 fi
-echo "PASS  x_check: control outputs known at $1 core and $2 link edges"
+echo "PASS  x_check: control outputs known at $1 core and $2 link edges at a core period of $period ns"

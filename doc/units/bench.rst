@@ -21,8 +21,14 @@ uses no DPI and writes no files.
      - the plusargs of each run
    * - ``tb/run_bench.sh``
      - builds the bench in Verilator and runs every entry of ``tests/cases/bench_runs.txt``
+   * - ``tb/sim_runs.sh``
+     - runs every entry of ``tests/cases/bench_runs.txt`` in the four-state simulator
    * - ``tb/x_check.sh``
      - runs ``+test=xcheck`` in the four-state simulator
+   * - ``tb/core_period.sh``
+     - prints the core period that the three scripts above run at
+   * - ``tb/periods.sh``
+     - runs the three scripts above at several core periods, for ``make bench-periods``
    * - ``tb/pending``
      - runs that are known to fail, one row each with its reason
 
@@ -539,8 +545,16 @@ Running
 -------
 
 ``tb/run_bench.sh`` builds the bench with the RTL (``rtl/arlb_pkg.sv``, the other ``rtl/*.sv`` and
-``tb/models/*.sv``), runs each entry of ``tests/cases/bench_runs.txt`` with ``+period_ns=0.952``, and prints one line per
-run and a final count. It exits non-zero on any failure. Names of runs given as arguments select a subset.
-``tb/x_check.sh`` runs the four-state check. Both scripts write under ``build/tb/`` unless ``ARLB_TB_OUT``
+``tb/models/*.sv``), runs each entry of ``tests/cases/bench_runs.txt`` with ``+period_ns`` set to the core
+period, and prints one line per run and a final count. It exits non-zero on any failure. Names of runs given
+as arguments select a subset. ``tb/sim_runs.sh`` runs the same list in the four-state simulator, and
+``tb/x_check.sh`` runs the four-state check. The scripts write under ``build/tb/`` unless ``ARLB_TB_OUT``
 names another folder, and ``ARLB_RTL_F`` names another file list for the design. The simulator commands
 themselves are in ``tools/``.
+
+The core period is that of ``clk_core`` in ``design.json``, as sign-off takes it, unless ``ARLB_PERIOD_NS``
+gives another for a trial; ``tb/core_period.sh`` fails when neither gives a number. ``make bench-periods``
+runs all three scripts on both releases at each period of ``BENCH_PERIODS`` (0.952, 0.909 and 0.870 ns)
+and fails on any failure. ``make mutant-draws`` repeats sign-off's mutant draws with other seeds on the
+design's period, and ``make period-draws PERIOD=0.909`` does so on a copy of the tree
+(``scripts/period_copy``) whose ``design.json`` has ``clk_core`` at that period.
