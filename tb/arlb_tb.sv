@@ -141,6 +141,20 @@ module arlb_tb;
   longint      ack_low_a = -1;
   longint      reset_assert_ps = 0;
 
+  // RESETS ACROSS A CROSSING
+  localparam int RESET_CORE = 0;
+  localparam int RESET_BOTH = 1;
+  localparam int RESET_LINK = 2;
+  localparam int CROSS_NOTE = 0;
+  localparam int CROSS_ACK  = 1;
+  localparam int POP_EDGE   = 2;          // c0 + 2: the core side reads the word
+  localparam int NOTE_WRITE_EDGE = 5;     // c0 + 5: written by an idle table writer
+  localparam int ACK_WRITE_EDGE  = 6;     // c0 + 6: written by an idle sequence bank
+  localparam int CROSS_TRIES = 3;
+  int          crossing_hits [2][3][2][16];    // kind, reset, core or link edges, edges after the take
+  int          crossing_tries [2][3][2][16];
+  int          full_link_resets = 0;           // link resets while lnk_cong_ready was low for lack of room
+
   // THROUGHPUT
   bit          meas_on = 0;
   longint      meas_outputs = 0;
@@ -920,6 +934,124 @@ module arlb_tb;
     if (t > now_ps()) delay_ps(t - now_ps());
   endtask
 
+  // RESETS IN EACH CYCLE OF A CROSSING
+  // A case is the number of core edges, or of link edges, between the link edge a that takes the
+  // word and the reset. The core cases run to one edge past the word's write in an idle block, and
+  // the link cases to the latest link edge at which the ready can show the read of the word.
+
+  function automatic int crossing_cases(int kind, int axis);
+    if (axis == 1) return int'((POP_EDGE + 1) * core_period_ps / link_period_ps) + 4;
+    return ((kind == CROSS_NOTE) ? NOTE_WRITE_EDGE : ACK_WRITE_EDGE) + 2;
+  endfunction
+
+  // Next case of a kind and reset still to reach, if any.
+  function automatic bit crossing_next(int kind, int rst, output int axis, output int index);
+    for (int x = 0; x < 2; x++)
+      for (int c = 0; c < crossing_cases(kind, x); c++)
+        if (crossing_hits[kind][rst][x][c] == 0 && crossing_tries[kind][rst][x][c] < CROSS_TRIES) begin
+          axis = x;
+          index = c;
+          return 1'b1;
+        end
+    return 1'b0;
+  endfunction
+
+  // A time inside the case that keeps 130 ps before and 20 ps after every edge, or -1.
+  function automatic longint crossing_point(longint a, int axis, int index);
+    longint c0;
+    longint start;
+    longint stop;
+    c0 = core_edge_after(a);
+    if (axis == 0) begin
+      start = (index == 0) ? a : core_edge_time(c0 + index - 1);
+      stop = core_edge_time(c0 + index);
+    end else begin
+      start = a + index * link_period_ps;
+      stop = start + link_period_ps;
+    end
+    for (longint t = start + 20; t < stop; t += 7)
+      if (t > now_ps() && next_core_edge(t) - t >= 130 && next_link_edge(t) - t >= 130 &&
+          t - (next_core_edge(t) - core_period_ps) >= 20 && t - (next_link_edge(t) - link_period_ps) >= 20)
+        return t;
+    return -1;
+  endfunction
+
+  function automatic void crossing_record(int kind, int rst, longint a, longint t);
+    int k;
+    int i;
+    if (a < 0 || t <= a) return;
+    k = int'(core_edge_after(t) - core_edge_after(a));
+    i = int'((t - a) / link_period_ps);
+    if (k < crossing_cases(kind, 0)) crossing_hits[kind][rst][0][k]++;
+    if (i < crossing_cases(kind, 1)) crossing_hits[kind][rst][1][i]++;
+  endfunction
+
+  // For a reset ahead of c0 the word goes on the link so that the link edge that takes it leads the
+  // next core edge by 300 ps or more.
+  task automatic crossing_phase(int axis, int index);
+    longint e;
+    if (axis != 0 || index != 0) return;
+    e = next_link_edge(now_ps()) + link_period_ps;
+    for (int k = 0; k < 64 && next_core_edge(e) - e < 300; k++) e += link_period_ps;
+    wait_until_ps(e - link_period_ps - 30);
+    @(posedge clk_link);
+  endtask
+
+  task automatic crossing_reset(int kind, int rst, int axis, int index, longint a);
+    longint t;
+    crossing_tries[kind][rst][axis][index]++;
+    t = crossing_point(a, axis, index);
+    if (t > 0) wait_until_ps(t);
+    case (rst)
+      RESET_CORE: core_reset();
+      RESET_BOTH: both_reset();
+      default:    link_reset();
+    endcase
+  endtask
+
+  function automatic void crossing_report(string run, int rst);
+    string name;
+    string kind_name;
+    int reached;
+    int total;
+    int resets;
+    name = (rst == RESET_CORE) ? "rst_core_n" : (rst == RESET_BOTH) ? "rst_core_n with rst_link_n" : "rst_link_n";
+    reached = 0;
+    total = 0;
+    resets = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int x = 0; x < 2; x++)
+        for (int c = 0; c < crossing_cases(kind, x); c++) begin
+          total++;
+          resets += crossing_tries[kind][rst][x][c];
+          if (crossing_hits[kind][rst][x][c] > 0) begin
+            reached++;
+          end else begin
+            kind_name = (kind == CROSS_NOTE) ? "notification" : "acknowledgment";
+            mismatch($sformatf("%s not asserted after exactly %0d %s edges of a%s %s crossing", name, c,
+                               (x == 0) ? "core" : "link", (kind == CROSS_NOTE) ? "" : "n", kind_name));
+          end
+        end
+    $display("%s: %s asserted in %0d of %0d cycles of a crossing (notification %0d core and %0d link, acknowledgment %0d core and %0d link) by %0d resets",
+             run, name, reached, total, crossing_cases(CROSS_NOTE, 0), crossing_cases(CROSS_NOTE, 1),
+             crossing_cases(CROSS_ACK, 0), crossing_cases(CROSS_ACK, 1), resets);
+  endfunction
+
+  // A link reset in a link cycle whose lnk_cong_ready is low for lack of room, so that after the
+  // release the ready must wait until the core has read a word.
+  task automatic link_reset_while_full(string run);
+    longint seen;
+    seen = -1;
+    for (int k = 0; k < 4000 && seen < 0; k++) begin
+      @(posedge clk_link);
+      delay_ps(1);
+      if (rst_core_n && rst_link_n && cong_ready_limit < 0 && lnk_cong_ready === 1'b0) seen = now_ps();
+    end
+    link_reset();
+    if (seen >= 0 && next_link_edge(seen) > reset_assert_ps) full_link_resets++;
+    else mismatch($sformatf("%s: link reset without a full notification queue", run));
+  endtask
+
   task automatic wait_ready();
     while (core_release_edge >= 0 || desc_ready !== 1'b1) @(posedge clk_core);
   endtask
@@ -1048,6 +1180,8 @@ module arlb_tb;
     int worst;
     int latency;
     int late_pairs;
+    int reserved_first;
+    int reserved_second;
     set_reg(A_CTRL, 0);
     wait_idle(50);
 
@@ -1066,6 +1200,8 @@ module arlb_tb;
     // descriptor. The interface gives seven cycles for a lone descriptor only, so a pair is held
     // to the eight cycles of the block's requirement and to one output edge, older on lane 0.
     late_pairs = 0;
+    reserved_first = 0;
+    reserved_second = 0;
     for (int i = 0; i < 16; i++) begin
       first = route(gen.below(GROUPS), 200 + i, 0, 512);
       if (i % 4 == 3) second = reserved_desc();
@@ -1081,7 +1217,26 @@ module arlb_tb;
       if (second.shown_edge != first.shown_edge || first.lane != 0 || second.lane != 1)
         mismatch($sformatf("%s: pair left at edges %0d and %0d on lanes %0d and %0d", first.describe(),
                            first.shown_edge, second.shown_edge, first.lane, second.lane));
+      if (i % 4 == 3 && second.lane == 1 && first.lane == 0 && second.shown_edge == first.shown_edge) reserved_second++;
     end
+
+    // A reserved descriptor ahead of a route in one transfer, so that it leaves on lane 0 beside it.
+    for (int i = 0; i < 4; i++) begin
+      first = reserved_desc();
+      second = route(gen.below(GROUPS), 220 + i, 1, 256);
+      wait_idle(30);
+      latency = int'(first.shown_edge - first.acc_edge);
+      if (second.acc_edge != first.acc_edge) mismatch("a pair was not accepted in one transfer");
+      if (latency < 7 || latency > 8)
+        mismatch($sformatf("%s: pair presented %0d cycles after acceptance", first.describe(), latency));
+      if (second.shown_edge != first.shown_edge || first.lane != 0 || second.lane != 1)
+        mismatch($sformatf("%s: pair left at edges %0d and %0d on lanes %0d and %0d", first.describe(),
+                           first.shown_edge, second.shown_edge, first.lane, second.lane));
+      else reserved_first++;
+    end
+    $display("latency: reserved descriptors on lane 1 beside a route on lane 0 in %0d of 4 pairs, on lane 0 beside a route on lane 1 in %0d of 4",
+             reserved_second, reserved_first);
+    if (reserved_second != 4 || reserved_first != 4) mismatch("a reserved descriptor was not paired with a route on each lane");
 
     // A config descriptor in one transfer with a route is processed alone, so both leave on lane 0.
     for (int i = 0; i < 4; i++) begin
@@ -1835,6 +1990,8 @@ module arlb_tb;
     int full;
     int open;
     int offset;
+    int freed [8] = '{default: 0};
+    int waited [8] = '{default: 0};
     for (int b = 0; b < 8; b++) begin
       for (int j = 0; j < 10; j++) begin
         full = b + 8 * (j % 4);
@@ -1861,8 +2018,15 @@ module arlb_tb;
           ack_q.push_back(ack_word(1, full, model.oldest_seq[full], 1, 0, 0, 0));
         end
         wait_idle(10);
+        if (held.shown_edge - held.acc_edge > 8) waited[b]++;
+        else freed[b]++;
       end
     end
+    $display("window: full windows freed ahead of the request in %0d, %0d, %0d, %0d, %0d, %0d, %0d, %0d of 10 cases per bank",
+             freed[0], freed[1], freed[2], freed[3], freed[4], freed[5], freed[6], freed[7]);
+    for (int b = 0; b < 8; b++)
+      if (freed[b] == 0 || waited[b] == 0)
+        mismatch($sformatf("bank %0d: the run freed the window %0s", b, (freed[b] == 0) ? "ahead of no request" : "ahead of every request"));
   endtask
 
   // Runs that start 64 or more numbers behind or ahead of a full window, in every sequence bank.
@@ -2151,42 +2315,59 @@ module arlb_tb;
     int m;
     int group;
     int path;
+    bit ack_due;
+    bit note_due;
+    int ack_axis;
+    int ack_index;
+    int note_axis;
+    int note_index;
     logic [63:0] w;
 
     background(64, 64, 127);
     pct_read_entry = 10;
     note_pct = 4;
-    for (int j = 0; j < 6; j++) begin
+    for (int j = 0; j < 42; j++) begin
+      ack_due = crossing_next(CROSS_ACK, RESET_LINK, ack_axis, ack_index);
+      note_due = crossing_next(CROSS_NOTE, RESET_LINK, note_axis, note_index);
+      if (!ack_due && !note_due) break;
+
       // acknowledgment crossing while the link reset falls
-      m = 900 + j;
-      ag_hold[m] = 1'b1;
-      for (int k = 0; k < 33; k++) last = route(gen.below(64), m);
-      // The last two may form one pair, whose outputs wait together.
-      while (model.next_seq[m] < 31) @(posedge clk_core);
-      cycles(20);
-      if (last.out_done) mismatch("descriptor left with a full window");
-      ag_take(m, 1);
-      // One byte from a path whose uncredited bytes cover it, so the counter cannot underflow.
-      path = 0;
-      for (int p = 1; p < PATHS; p++)
-        if (ag_credit[p] > ag_credit[path]) path = p;
-      w = ack_word(1, m, 0, 1, ag_credit[path] > 0, path, 1);
-      if (ag_credit[path] > 0) ag_credit[path] -= 1;
-      send_marked_ack(w);
-      wait_until_ps(ack_mark_a + j * link_period_ps + 300);
-      link_reset();
-      ag_hold.delete(m);
-      wait_out(last);
+      if (ack_due) begin
+        m = 900 + j;
+        ag_hold[m] = 1'b1;
+        for (int k = 0; k < 33; k++) last = route(gen.below(64), m);
+        // The last two may form one pair, whose outputs wait together.
+        while (model.next_seq[m] < 31) @(posedge clk_core);
+        cycles(20);
+        if (last.out_done) mismatch("descriptor left with a full window");
+        ag_take(m, 1);
+        // One byte from a path whose uncredited bytes cover it, so the counter cannot underflow.
+        path = 0;
+        for (int p = 1; p < PATHS; p++)
+          if (ag_credit[p] > ag_credit[path]) path = p;
+        w = ack_word(1, m, 0, 1, ag_credit[path] > 0, path, 1);
+        if (ag_credit[path] > 0) ag_credit[path] -= 1;
+        crossing_phase(ack_axis, ack_index);
+        send_marked_ack(w);
+        crossing_reset(CROSS_ACK, RESET_LINK, ack_axis, ack_index, ack_mark_a);
+        crossing_record(CROSS_ACK, RESET_LINK, ack_mark_a, reset_assert_ps);
+        ag_hold.delete(m);
+        wait_out(last);
+      end
 
       // notification crossing while the link reset falls
-      group = gen.below(64);
-      path = gen.below(PATHS);
-      send_marked_note(group, path, 1 + j);
-      wait_until_ps(cong_mark_a + j * link_period_ps + 300);
-      link_reset();
-      for (int k = 0; k < 4; k++) last = cfg_read(entry_addr(path, group));
-      cycles(50);
+      if (note_due) begin
+        group = gen.below(64);
+        path = gen.below(PATHS);
+        crossing_phase(note_axis, note_index);
+        send_marked_note(group, path, 1 + j);
+        crossing_reset(CROSS_NOTE, RESET_LINK, note_axis, note_index, cong_mark_a);
+        crossing_record(CROSS_NOTE, RESET_LINK, cong_mark_a, reset_assert_ps);
+        for (int k = 0; k < 4; k++) last = cfg_read(entry_addr(path, group));
+        cycles(50);
+      end
     end
+    crossing_report("link_reset", RESET_LINK);
 
     // link resets at random points of the traffic
     for (int k = 0; k < 3; k++) begin
@@ -2207,6 +2388,7 @@ module arlb_tb;
   // that keep the table writer busy. Each entry is read back once the stream has settled.
   task automatic note_stream(int words, int group_base);
     desc_rec r;
+    longint taken;
     set_reg(A_CTRL, 0);
     for (int k = 0; k < words; k++) note(group_base + k / PATHS, k % PATHS, gen.below(256));
     gen_group_lo = group_base + words / PATHS + 1;
@@ -2214,9 +2396,13 @@ module arlb_tb;
     pct_write_entry = 20;
     pct_read_entry = 10;
     auto_desc = 1'b1;
+    taken = cong_taken;
     while (cong_q.size() > words / 2) @(posedge clk_link);
-    link_reset();
+    link_reset_while_full("link_reset");
     while (cong_q.size() > 0 || cong_live) @(posedge clk_link);
+    $display("link_reset: notification stream, %0d of %0d words taken, %0d link reset with the queue full",
+             cong_taken - taken, words, full_link_resets);
+    if (cong_taken - taken != words) mismatch($sformatf("notification stream: %0d of %0d words taken", cong_taken - taken, words));
     stop_traffic();
     pct_write_entry = 0;
     pct_read_entry = 0;
@@ -2236,6 +2422,8 @@ module arlb_tb;
     int path;
     int first [8];
     int words;
+    longint taken;
+    bit crossing;
     longint left [PATHS];
     logic [63:0] w;
 
@@ -2270,9 +2458,15 @@ module arlb_tb;
     // routes of other messages alongside, acknowledged only after the stream
     background(64, message_base + 16, message_base + 31);
     ack_auto = 1'b0;
+    taken = ack_taken;
     while (ack_q.size() > words / 2) @(posedge clk_link);
     link_reset();
+    crossing = last_ack_a > reset_assert_ps - 2 * link_period_ps;
     while (ack_q.size() > 0 || ack_live) @(posedge clk_link);
+    $display("link_reset: acknowledgment stream, %0d of %0d words taken, link reset %0s a word taken in the two link cycles before",
+             ack_taken - taken, words, crossing ? "with" : "without");
+    if (ack_taken - taken != words) mismatch($sformatf("acknowledgment stream: %0d of %0d words taken", ack_taken - taken, words));
+    if (!crossing) mismatch("acknowledgment stream: link reset with no word crossing");
     stop_traffic();
     ack_auto = 1'b1;
     wait_idle(ACK_SETTLE);
@@ -2309,9 +2503,11 @@ module arlb_tb;
       for (int k = 0; k < words; k++) r = cfg_read(entry_addr(k % PATHS, group_base + k / PATHS));
       wait_idle(20);
       audit();
-      $display("link_reset: after core reset %0d, %0d notifications and %0d acknowledgments taken before the first fall",
-               j, cong_first_fall, ack_first_fall);
+      $display("link_reset: after core reset %0d, %0d notifications and %0d acknowledgments taken before the first fall, %0d and %0d in all",
+               j, cong_first_fall, ack_first_fall, cong_taken, ack_taken);
       if (cong_first_fall < 0 || ack_first_fall < 0) mismatch("a queue was not filled during the init sweep");
+      if (cong_taken < 2 * QUEUE_DEPTH || ack_taken < 2 * QUEUE_DEPTH)
+        mismatch($sformatf("queue pointers did not wrap after core reset %0d", j));
     end
   endtask
 
@@ -2322,14 +2518,20 @@ module arlb_tb;
     note_stream(324, 640);
     ack_stream(720);
     init_fill(3, 700);
-    $display("link_reset: notification queue seen full at %0d read positions (0x%04h), acknowledgment queue at %0d (0x%04h)",
+    $display("link_reset: notification queue seen full at %0d of 16 read positions (0x%04h), acknowledgment queue at %0d (0x%04h)",
              $countones(cong_full_at), cong_full_at, $countones(ack_full_at), ack_full_at);
+    for (int k = 0; k < 16; k++)
+      if (!cong_full_at[k]) mismatch($sformatf("notification queue not seen full at read position %0d", k));
+    if (!ack_full_at[1]) mismatch("acknowledgment queue not seen full at read position 1");
   endtask
 
   task automatic test_core_reset();
     desc_rec r;
     int group;
     int path;
+    int kind;
+    int axis;
+    int index;
 
     background(64, 0, 127);
     pct_read_entry = 10;
@@ -2359,14 +2561,25 @@ module arlb_tb;
     stop_traffic();
     wait_idle(50);
 
-    // rst_core_n in each link cycle of a crossing notification and acknowledgment
-    for (int j = 0; j < 6; j++) begin
+    // rst_core_n alone and with rst_link_n in each cycle of a notification and an acknowledgment
+    // crossing, both taken at one link edge
+    for (int rst = RESET_CORE; rst <= RESET_BOTH; rst++) forever begin
+      if (crossing_next(CROSS_NOTE, rst, axis, index)) kind = CROSS_NOTE;
+      else if (crossing_next(CROSS_ACK, rst, axis, index)) kind = CROSS_ACK;
+      else break;
       group = gen.below(64);
       path = gen.below(PATHS);
-      ack_q.push_back(ack_word(1, 1000, 0, 1, 1, 0, 123));
-      send_marked_note(group, path, 77);
-      wait_until_ps(cong_mark_a + j * link_period_ps + 300);
-      core_reset();
+      crossing_phase(axis, index);
+      ack_mark = ack_word(1, 1000, 0, 1, 1, 0, 123);
+      ack_mark_a = -1;
+      ack_q.push_back(ack_mark);
+      cong_mark = note_word(group, path, 77);
+      cong_mark_a = -1;
+      cong_q.push_back(cong_mark);
+      while (cong_mark_a < 0 || ack_mark_a < 0) @(posedge clk_link);
+      crossing_reset(kind, rst, axis, index, (kind == CROSS_NOTE) ? cong_mark_a : ack_mark_a);
+      crossing_record(CROSS_NOTE, rst, cong_mark_a, reset_assert_ps);
+      crossing_record(CROSS_ACK, rst, ack_mark_a, reset_assert_ps);
       wait_ready();
       r = cfg_read(entry_addr(path, group));
       r = expect_read(A_STAT + S_CONG_APPLIED, 0);
@@ -2375,6 +2588,8 @@ module arlb_tb;
       r = expect_read(A_INFLIGHT + 0, 0);
       wait_idle(20);
     end
+    crossing_report("core_reset", RESET_CORE);
+    crossing_report("core_reset", RESET_BOTH);
 
     // Both crossing queues filled while the core initializes its tables and windows. The words
     // cycle through three kinds with distinct effects (erroneous run, underflowing credit, empty),
@@ -2393,6 +2608,9 @@ module arlb_tb;
     for (int k = 0; k < 20; k++) r = cfg_read(entry_addr(k % PATHS, 30 + k % 10));
     wait_idle(20);
     audit();
+    $display("core_reset: during the init sweep, %0d notifications and %0d acknowledgments taken before the first fall",
+             cong_first_fall, ack_first_fall);
+    if (cong_first_fall < 0 || ack_first_fall < 0) mismatch("a queue was not filled during the init sweep");
 
     // link transfers held across each reset are taken in the first cycle after it
     assert_resets(1'b1, 1'b0);
@@ -2684,7 +2902,8 @@ module arlb_tb;
       ack_q.push_back(ack_word(1, 1000 + gen.below(24), gen.below(65536), gen.range(1, 32),
                                gen.chance(50), gen.below(8), 0));
     end
-    link_reset();
+    link_reset_while_full("random");
+    $display("random: %0d link reset with the notification queue full", full_link_resets);
     cycles(1500);
     ready_pct[0] = 100;
     ready_pct[1] = 100;

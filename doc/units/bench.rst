@@ -195,7 +195,7 @@ and S1 to S6 the cases of the second review, in the order of the design review p
    * - ``latency``
      - lone descriptors into an empty block with the sweep off, in slot 0 or slot 1, each presented seven
        cycles after acceptance. Pairs of one message, of messages 64 apart (one sequence bank) and of
-       random messages, and a route with a reserved descriptor. A config read and a route in one transfer,
+       random messages, and a reserved descriptor behind and ahead of a route. A config read and a route in one transfer,
        in either order, which must leave one after the other on lane 0. Prints ``FIGURE latency_cycles``
        for the lone descriptors.
      - R1
@@ -222,14 +222,15 @@ and S1 to S6 the cases of the second review, in the order of the design review p
        paths 6 and 7, and an empty acknowledgment.
      - R1, R7, S3, S5
    * - ``link_reset``
-     - ``rst_link_n`` asserted in each of six link cycles after an acknowledgment that releases a full
-       window, and after a notification, then at random points of the traffic. Every accepted transfer
+     - ``rst_link_n`` asserted in each cycle of the crossing of an acknowledgment that releases a full
+       window, and of a notification, then at random points of the traffic. Every accepted transfer
        must be applied.
      - R2
    * - ``core_reset``
      - each reset alone in mid-traffic, both together and overlapping, at the minimum lengths, with held
-       transfers taken in the first cycle after each reset. ``rst_core_n`` asserted in each of six link
-       cycles after a notification and an acknowledgment, which must then leave no trace. Both crossing
+       transfers taken in the first cycle after each reset. ``rst_core_n`` alone and with ``rst_link_n``
+       asserted in each cycle of the crossing of a notification and an acknowledgment, which must then
+       leave no trace. Both crossing
        queues filled during the init sweep with words of distinct effect, so that a lost or repeated word
        shows in the statistics.
      - R2, S6
@@ -251,7 +252,8 @@ and S1 to S6 the cases of the second review, in the order of the design review p
      - R6, R7
    * - ``random`` (seed 3)
      - everything at once with back-pressure on both lanes, notifications for paths 6 and 7, erroneous
-       runs, a fast sweep and a link reset while the notification queue is full.
+       runs, a fast sweep and a link reset in a link cycle whose ``lnk_cong_ready`` is low for lack of
+       room.
      - R3, R4, R7
 
 Release 1.1 (path mask)
@@ -441,6 +443,71 @@ high at the instant of its reset. The time now goes through a real variable firs
 ``core_reset`` pass with seeds 1 to 7. The change moves the clock phases of every run, so the workload
 figure reads 1.85 where it read 1.86.
 
+Cases at any core period
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off runs the bench at the core period of the design's settings, so every case whose timing depends
+on the ratio of the two clocks is placed from the edge times of the run and counted. A run fails with a
+MISMATCH line for each case that it did not reach.
+
+A reset in a crossing is placed relative to the link edge ``a`` that takes a marked word. A core case ``k``
+is a reset that falls after exactly ``k`` core edges following ``a``, so case 0 falls before ``c0``. A link
+case ``i`` falls after exactly ``i`` link edges following ``a``. In an idle block the core side reads the
+word at ``c0 + 2``. The table writer writes a notification at ``c0 + 5``, and the sequence unit writes an
+acknowledgment run at ``c0 + 6`` (table writer and sequence unit notes). The core cases run to one edge
+past the write, 7 for a notification and 8 for an acknowledgment. The read reaches the link side through
+two synchronizer flops and the ready register, so a full queue's ready can show it at the third link edge
+after the read, at most ``3 Tcore + 3 Tlink`` after ``a``. The link cases run to that edge, which gives
+``4 + floor(3 Tcore / Tlink)`` cases, six for core periods from 0.741 to 1.110 ns.
+
+Each reset is aimed at the first point of its case that lies 130 ps or more before and 20 ps or more after
+every edge of either clock, and the case is counted from the time at which the reset actually fell. For
+core case 0 the word is sent so that ``a`` leads the next core edge by at least 300 ps. A case still
+missing is tried again with a new word, up to three times. One reset usually reaches a core case and a
+link case at once, so 27 cases take 8 to 18 resets.
+
+The queue fills do not depend on the ratio. The core side reads nothing during the init sweep (258 core
+cycles), and in the notification stream the table writer takes at most one notification every four core
+cycles, fewer than the link delivers at any core period above 0.28 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 50 35
+
+   * - Run
+     - Cases counted
+     - Printed
+   * - ``latency``
+     - a reserved descriptor behind a route in one transfer (4 pairs) and ahead of one (4 pairs), into an
+       empty block
+     - reserved descriptors on lane 1 beside a route on lane 0 in 4 of 4 pairs, on lane 0 in 4 of 4
+   * - ``window``
+     - in each bank, the single run frees the full window ahead of the request (the held descriptor leaves
+       within eight cycles) at one or more of the ten offsets, and after it at one or more
+     - windows freed ahead of the request, per bank, of 10
+   * - ``link_reset``
+     - ``rst_link_n`` in the 27 cases. The notification stream takes all 324 words and its link reset falls
+       in a link cycle with ``lnk_cong_ready`` low for lack of room. The acknowledgment stream takes all 320
+       words and its link reset falls within two link cycles of a taken word. After each init-fill core
+       reset both queues are seen full and take 16 words or more, so both pointers wrap. The notification
+       queue is seen full at all 16 read positions, the acknowledgment queue at read position 1.
+     - ``asserted in 27 of 27 cycles of a crossing``, words taken of each stream, first falls and words in
+       all per core reset, read positions seen full
+   * - ``core_reset``
+     - ``rst_core_n`` alone and with ``rst_link_n``, at the minimum lengths, in the 27 cases each. A
+       notification and an acknowledgment are taken at one link edge in an idle block, and each reset is
+       counted for both. Both queues seen full during the init sweep.
+     - ``asserted in 27 of 27 cycles of a crossing`` for each reset, first falls
+   * - ``random``
+     - the link reset falls in a link cycle with ``lnk_cong_ready`` low for lack of room
+     - link resets with the notification queue full
+
+Each gate failed once in a copy of the bench with the case left out: a reset aimed one core cycle late in
+core case 3, no notification stream and shorter init fills, no notifications in ``random``, no reserved
+descriptor ahead of a route, every window run sent late, the acknowledgment stream's link reset after the
+stream, no acknowledgments in the init fills, the queues left empty in the init sweep of ``core_reset``, and
+words dropped from a stream.
+
 Results
 -------
 
@@ -510,8 +577,9 @@ and link edge of all twelve runs with and without a mutant.
      - lane 1: ``s1_lookup`` stuck at 1 (``arlb_lane``)
      - survives. The flag only enables the load of the read registers, which routes load anyway. A
        reserved descriptor then loads them too but uses no candidate (status 4, no sequence number, path
-       0, pointer unmoved). Ports equal in all runs, on 1.0 and 1.1. Whether the runs send a reserved
-       descriptor on lane 1 was not counted.
+       0, pointer unmoved). Ports equal in all runs, on 1.0 and 1.1. ``latency`` sends four reserved
+       descriptors on lane 1 beside a route on lane 0 and four on lane 0 beside a route on lane 1, and
+       fails unless all eight leave so.
 
 The window test for survivor 18 sends, in each bank, a full window and one run whose last number is
 ``next_seq``, of 3, 2 and 31 numbers, reads ``STAT_ACK_ERRORS`` exactly after the acknowledgment margin, and
