@@ -1965,6 +1965,13 @@ module arlb_tb;
     if (forward_early == 0) mismatch("no lookup was accepted at c0 of its notification");
   endtask
 
+  // A wait test is void unless the model holds a full window when its request is sent.
+  function automatic void expect_full(int m);
+    int held;
+    held = (model.next_seq[m] - model.oldest_seq[m]) & 'hFFFF;
+    if (held != WINDOW) mismatch($sformatf("window of message %0d holds %0d numbers before the wait", m, held));
+  endfunction
+
   // Acknowledge every number of a message that the model holds outstanding.
   function automatic void ack_all(int m);
     int first;
@@ -1999,19 +2006,20 @@ module arlb_tb;
         ack_all(full);
         ack_all(open);
         wait_idle(10);
-        for (int k = 0; k < WINDOW; k++) r = route(gen.below(GROUPS), full);
+        for (int k = 0; k < WINDOW; k++) r = route(gen.below(256), full);
         wait_idle(10);
+        expect_full(full);
         offset = j - 3;
         if (offset < 0) begin
           ack_q.push_back(ack_word(1, full, model.oldest_seq[full], 1, 0, 0, 0));
           cycles(-offset);
         end
         if (j % 2 == 0) begin
-          r = route(gen.below(GROUPS), open);
-          held = route(gen.below(GROUPS), full);
+          r = route(gen.below(256), open);
+          held = route(gen.below(256), full);
         end else begin
-          held = route(gen.below(GROUPS), full);
-          r = route(gen.below(GROUPS), open);
+          held = route(gen.below(256), full);
+          r = route(gen.below(256), open);
         end
         if (offset >= 0) begin
           cycles(offset);
@@ -2250,9 +2258,12 @@ module arlb_tb;
     wait_idle(20);
 
     // window full, released by an acknowledgment
-    for (int k = 0; k < 32; k++) r = route(gen.below(GROUPS), 5);
+    // Group 300 routes nowhere from here on, and a no-path descriptor takes no number. Routes that must
+    // fill or wait on a window therefore use groups below 256.
+    for (int k = 0; k < 32; k++) r = route(gen.below(256), 5);
     wait_idle(20);
-    watch = route(gen.below(GROUPS), 5);
+    expect_full(5);
+    watch = route(gen.below(256), 5);
     for (int k = 0; k < 6; k++) r = route(gen.below(GROUPS), 6 + k);
     cycles(200);
     if (watch.out_done) mismatch("descriptor left with a full window");
@@ -2271,9 +2282,10 @@ module arlb_tb;
     ack_q.push_back(ack_word(1, 4, 5, 1, 0, 0, 0));
     errors_sent = 4;
     wait_idle(20);
-    for (int k = 0; k < 32; k++) r = route(gen.below(GROUPS), 4);
+    for (int k = 0; k < 32; k++) r = route(gen.below(256), 4);
     wait_idle(20);
-    watch = route(gen.below(GROUPS), 4);
+    expect_full(4);
+    watch = route(gen.below(256), 4);
     cycles(100);
     if (watch.out_done) mismatch("descriptor of message 4 left with a full window");
     ack_q.push_back(ack_word(1, 4, 8, 32, 0, 0, 0));
