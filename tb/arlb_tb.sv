@@ -175,12 +175,15 @@ module arlb_tb;
   localparam int FORWARD_GROUP  = 900;   // path p, copy j: FORWARD_GROUP + 4 * p + j
   localparam int FORWARD_COPIES = 4;
   localparam int FORWARD_SLOTS  = 9;
+  localparam int FORWARD_SWEEP  = 16;    // sweep interval while the slots are filled
+  localparam int FORWARD_FILLER = 1016;  // groups 1016 to 1023 take notifications without lookups
 
   typedef struct {
     longint e0;
     longint take;
     int     group;
     int     path;
+    bit     paired;                      // a pair of its group is accepted at c0 + 1
   } forward_note_t;
 
   class forward_lookup;
@@ -201,18 +204,33 @@ module arlb_tb;
   bit            forward_pressure = 0;
   bit            forward_drain = 0;
   forward_note_t forward_notes [$];
+  bit            forward_sent [$];        // paired flag of each word not yet accepted
   int            forward_next_take = 0;
   int            forward_head = 0;
   int            forward_tallied = 0;
   longint        forward_last_take = -100;
+  longint        forward_note_take = -100;
   bit            forward_last_write = 0;
   longint        forward_last_issue = -100;
+  bit            forward_other_waits = 0;
+  bit            forward_sweep_due = 0;
+  longint        forward_sweep_edge = -1; // issue edge of the CTRL write that starts the sweep
   forward_lookup forward_items [$];
   int            forward_cost [PATHS][FORWARD_COPIES];
   int            forward_copy [PATHS];
   int            forward_message = 0;
   int            forward_hits [2][FORWARD_SLOTS][PATHS][2][2];   // kind, slot, path, lane, back-pressure
+  bit            forward_issued [FORWARD_SLOTS][PATHS][2];       // slot, path, back-pressure
   int            forward_early = 0;
+
+  // FRAME STATE
+  longint        forward_frame = -1;      // edge of the notification take that opened the frame
+  int            forward_frame_slot = -1;
+  int            forward_frame_path = 0;
+  int            forward_frame_configs = 0;
+  bit            forward_frame_early = 0; // notification sent at the start of the frame
+  bit            forward_frame_late = 0;  // notification still to be sent for slot 0
+  bit            forward_frame_paired = 0;
 
   // TIME AND EDGES
   // The simulator drops the fraction of $realtime inside a cast, so the time goes through a real first.
@@ -1615,7 +1633,30 @@ module arlb_tb;
     x.take = -1;
     x.group = int'(word[9:0]);
     x.path = int'(word[12:10]);
+    x.paired = (forward_sent.size() > 0) ? forward_sent.pop_front() : 1'b0;
     forward_notes.push_back(x);
+  endfunction
+
+  function automatic void forward_send(int group, int path, int cost, bit paired);
+    note(group, path, cost);
+    forward_sent.push_back(paired);
+  endfunction
+
+  function automatic void forward_send_update(int p, bit paired);
+    int j;
+    j = forward_copy[p] % FORWARD_COPIES;
+    forward_copy[p]++;
+    forward_cost[p][j] = (forward_cost[p][j] == 0) ? 200 : 0;
+    forward_send(FORWARD_GROUP + FORWARD_COPIES * p + j, p, forward_cost[p][j], paired);
+  endfunction
+
+  function automatic void forward_send_filler();
+    forward_send(FORWARD_FILLER + gen.below(8), gen.below(PATHS), gen.below(256), 1'b0);
+  endfunction
+
+  // words accepted or still in the link queue, and not yet taken by the engine
+  function automatic int forward_queued();
+    return forward_notes.size() - forward_next_take + forward_sent.size();
   endfunction
 
   // Slot of note x as loaded at edge e, one edge after the last step: 0 engine, 1 to 8 queue,
@@ -1636,16 +1677,28 @@ module arlb_tb;
     return item.second.acc_edge != 0 && item.second.acc_edge <= n - 1;
   endfunction
 
+  // The sweep counter wraps every FORWARD_SWEEP edges after the issue edge of the CTRL write.
+  function automatic bit forward_sweep_wrap(longint n);
+    return forward_sweep_edge >= 0 && n > forward_sweep_edge && (n - forward_sweep_edge) % FORWARD_SWEEP == 0;
+  endfunction
+
   // Engine and issue decisions at edge n. An operation taken at t claims the bank port at t + 1
-  // and t + 3, and no pair issues at a claimed edge.
+  // and t + 3, and no pair issues at a claimed edge. A due sweep step goes ahead of a
+  // notification, and a config write yields to either after another config write, judged from
+  // the register loaded one edge earlier.
   function automatic void forward_step(longint n);
     forward_lookup head;
     bit claimed;
     bit idle;
+    bit waiting;
+    bit due;
     bit write_taken;
+    bit sweep_taken;
 
     claimed = (n - forward_last_take == 1) || (n - forward_last_take == 3);
     idle = n >= forward_last_take + 4;
+    waiting = forward_waiting(n);
+    due = forward_sweep_due;
     head = null;
     for (; forward_head < forward_items.size(); forward_head++)
       if (forward_items[forward_head].issue < 0) begin
@@ -1654,9 +1707,10 @@ module arlb_tb;
       end
 
     write_taken = 1'b0;
+    sweep_taken = 1'b0;
     if (head != null) begin
       if (head.is_write && forward_accepted(head, n) && idle && forward_last_issue <= n - 3 &&
-          !(forward_last_write && forward_waiting(n - 1))) begin
+          !(forward_last_write && forward_other_waits)) begin
         head.issue = n;
         write_taken = 1'b1;
         forward_last_take = n;
@@ -1664,10 +1718,15 @@ module arlb_tb;
         forward_last_issue = n;
       end
     end
-    if (!write_taken && idle && forward_waiting(n)) begin
+    if (!write_taken && idle && due) begin
+      sweep_taken = 1'b1;
+      forward_last_take = n;
+      forward_last_write = 1'b0;
+    end else if (!write_taken && idle && waiting) begin
       forward_notes[forward_next_take].take = n;
       forward_next_take++;
       forward_last_take = n;
+      forward_note_take = n;
       forward_last_write = 1'b0;
     end
 
@@ -1675,9 +1734,17 @@ module arlb_tb;
       if (!head.is_write && forward_accepted(head, n) && !claimed) begin
         head.issue = n;
         forward_last_issue = n;
-        if (head.note >= 0 && head.note < forward_notes.size()) head.slot = forward_slot_of(head.note, n + 1);
+        if (head.note >= 0 && head.note < forward_notes.size()) begin
+          head.slot = forward_slot_of(head.note, n + 1);
+          if (head.slot >= 0 && forward_notes[head.note].paired && head.first.acc_edge == head.planned &&
+              head.second.acc_edge == head.planned && head.planned == forward_notes[head.note].e0 + 1)
+            forward_issued[head.slot][forward_notes[head.note].path][head.pressure] = 1'b1;
+        end
       end
     end
+
+    forward_other_waits = due || waiting;
+    forward_sweep_due = forward_sweep_wrap(n) || (due && !sweep_taken);
   endfunction
 
   // paths weighted by missing slots
@@ -1686,7 +1753,6 @@ module arlb_tb;
     int total;
     int pick;
     int p;
-    int j;
     total = 0;
     for (int q = 0; q < PATHS; q++) begin
       weight[q] = 1;
@@ -1700,16 +1766,13 @@ module arlb_tb;
       pick -= weight[p];
       p++;
     end
-    j = forward_copy[p] % FORWARD_COPIES;
-    forward_copy[p]++;
-    forward_cost[p][j] = (forward_cost[p][j] == 0) ? 200 : 0;
-    note(FORWARD_GROUP + FORWARD_COPIES * p + j, p, forward_cost[p][j]);
+    forward_send_update(p, 1'b0);
   endfunction
 
   // bursts into an empty or a full queue
   function automatic void forward_feed(longint n);
     int count;
-    if (forward_mode == 2 || cong_q.size() > 0 || cong_live) return;
+    if (cong_q.size() > 0 || cong_live) return;
     if (forward_drain && (forward_next_take < forward_notes.size() || n < forward_last_take + 4)) return;
     count = gen.range(1, 16);
     for (int b = 0; b < count; b++) forward_send_note();
@@ -1728,6 +1791,12 @@ module arlb_tb;
     return forward_items[forward_items.size() - 1].issue < 0;
   endfunction
 
+  function automatic bit forward_unissued(bit writes_only);
+    for (int i = forward_head; i < forward_items.size(); i++)
+      if (forward_items[i].issue < 0 && (forward_items[i].is_write || !writes_only)) return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic int forward_outstanding();
     int count;
     count = 0;
@@ -1736,6 +1805,18 @@ module arlb_tb;
       else if (!forward_items[i].is_write) count += !forward_items[i].second.out_done;
     end
     return count;
+  endfunction
+
+  // back-pressure, at most eight descriptors held
+  function automatic void forward_hold();
+    if (!forward_pressure) return;
+    if (forward_outstanding() >= 8) begin
+      ready_pct[0] = 100;
+      ready_pct[1] = 100;
+    end else if (forward_outstanding() == 0) begin
+      ready_pct[0] = 0;
+      ready_pct[1] = 0;
+    end
   endfunction
 
   function automatic forward_lookup forward_pair(int group, longint n);
@@ -1751,52 +1832,135 @@ module arlb_tb;
     return item;
   endfunction
 
-  function automatic void forward_offer(longint n);
+  function automatic void forward_config();
+    forward_lookup item;
+    item = new();
+    item.is_write = 1'b1;
+    item.first = cfg_write(entry_addr(gen.below(PATHS), 1000 + gen.below(16)), entry_word(1, 0, 0, gen.below(256)));
+    item.first.exp_status = ST_WRITTEN;
+    forward_items.push_back(item);
+  endfunction
+
+  // lookups at c0 of a notification
+  function automatic void forward_offer_early(longint n);
     forward_lookup item;
     int group;
-
-    if (forward_mode == 2) return;
-
-    // back-pressure, at most eight pairs held
-    if (forward_pressure) begin
-      if (forward_outstanding() >= 8) begin
-        ready_pct[0] = 100;
-        ready_pct[1] = 100;
-      end else if (forward_outstanding() == 0) begin
-        ready_pct[0] = 0;
-        ready_pct[1] = 0;
-      end
-      if (ready_pct[0] != 0) return;
+    forward_hold();
+    if (forward_pressure && ready_pct[0] != 0) return;
+    if (stim_q.size() > 0 || offer_live || forward_waiting_item()) return;
+    group = forward_predict(n);
+    if (group >= 0) begin
+      item = forward_pair(group, n);
+      item.note = forward_notes.size();
     end
-    if (stim_q.size() > 0 || offer_live) return;
-    if (forward_waiting_item()) return;
+  endfunction
 
-    // A config write taken between two notifications keeps the queue from draining for eight
-    // cycles. Without it the queue refills too late to show a lookup its eighth word.
-    if (forward_mode == 0 && forward_last_take == n - 2 && !forward_last_write && forward_last_issue <= n - 1 &&
-        forward_notes.size() - forward_next_take >= 5) begin
-      item = new();
-      item.is_write = 1'b1;
-      item.first = cfg_write(entry_addr(gen.below(PATHS), 1000 + gen.below(16)), entry_word(1, 0, 0, gen.below(256)));
-      item.first.exp_status = ST_WRITTEN;
-      forward_items.push_back(item);
-      return;
-    end
+  // FRAMES OF SIXTEEN EDGES
+  // The sweep runs every 16 edges and a config write waits for each idle edge after a
+  // notification or a sweep step, so the engine takes the notification that opens a frame at t,
+  // config writes at t + 4 and t + 12, a sweep step at t + 8 and the next notification at t + 16.
+  // The queue therefore changes only at t, and a pair that issues by t + 14 sees exactly the
+  // words that were left at t and those sent since. Config writes alone would take a
+  // notification every eight edges, too soon for slot 8 with a core period below 0.834 ns.
 
-    // pair of the notified group
-    if (forward_mode == 0) begin
-      for (int i = forward_notes.size() - 1; i >= 0 && forward_notes[i].e0 >= n; i--)
-        if (forward_notes[i].e0 == n) begin
-          item = forward_pair(forward_notes[i].group, n);
-          item.note = i;
-          break;
+  // slot 0 first, then slots 1 to 8, each into paths 0 to 5
+  function automatic void forward_next_case(output int slot, output int path);
+    slot = -1;
+    path = 0;
+    for (int s = 0; s < FORWARD_SLOTS && slot < 0; s++)
+      for (int p = 0; p < PATHS && slot < 0; p++)
+        if (!forward_issued[s][p][forward_pressure] &&
+            (forward_hits[0][s][p][0][forward_pressure] == 0 || forward_hits[0][s][p][1][forward_pressure] == 0)) begin
+          slot = s;
+          path = p;
         end
-    end else begin
-      group = forward_predict(n);
-      if (group >= 0) begin
-        item = forward_pair(group, n);
-        item.note = forward_notes.size();
+  endfunction
+
+  // A notification for slot k >= 1 is sent at t behind the k - 1 words still queued, and is
+  // accepted within four link cycles (three for the freed place to cross back when the queue was
+  // full, one to present it), so c0 <= t + 6 with a core period down to 0.75 ns. Its pair is
+  // accepted at c0 + 1 and issues at t + 6 or t + 8, or at t + 14 behind the write of t + 12.
+  // A filler word ahead of it raises the queue by one for the next frame.
+  function automatic void forward_frame_start(longint t);
+    int need;
+    int queued;
+    forward_frame = t;
+    forward_frame_configs = 0;
+    forward_frame_early = 1'b0;
+    forward_frame_late = 1'b0;
+    forward_frame_paired = 1'b0;
+
+    // back-pressure in two frames of three
+    if (forward_pressure) begin
+      ready_pct[0] = (forward_outstanding() >= 6) ? 100 : 0;
+      ready_pct[1] = ready_pct[0];
+    end
+
+    forward_next_case(forward_frame_slot, forward_frame_path);
+    if (forward_frame_slot < 0) return;
+
+    need = (forward_frame_slot == 0) ? 0 : forward_frame_slot - 1;
+    queued = forward_queued();
+    if (queued < need) begin
+      forward_send_filler();
+      forward_send_update(forward_frame_path, 1'b1);
+      forward_frame_early = 1'b1;
+    end else if (queued == need && forward_frame_slot > 0) begin
+      forward_send_update(forward_frame_path, 1'b1);
+      forward_frame_early = 1'b1;
+    end else if (queued == need) begin
+      forward_frame_late = 1'b1;
+    end
+  endfunction
+
+  // Slot 0 needs the notification taken at the edge at which its pair issues. Into an empty
+  // queue it is sent for a link edge with c0 at t + 13 or t + 14, so that the pair is accepted
+  // at t + 14 or t + 15 and issues at t + 16 together with the take.
+  task automatic forward_link_control();
+    longint accept_edge;
+    forever begin
+      @(posedge clk_link);
+      delay_ps(50);
+      if (!forward_on || forward_mode != 0 || !forward_frame_late) continue;
+      accept_edge = next_link_edge(now_ps());
+      if (core_edge_after(accept_edge) >= forward_frame + 13 && lnk_cong_ready === 1'b1 && !cong_live && cong_q.size() == 0) begin
+        forward_send_update(forward_frame_path, 1'b1);
+        forward_frame_late = 1'b0;
       end
+    end
+  endtask
+
+  function automatic void forward_frame_step(longint n);
+    forward_lookup item;
+
+    if (forward_note_take == n) forward_frame_start(n);
+
+    // restart after a lost frame
+    if (forward_queued() == 0 && !forward_frame_late && (forward_frame < 0 || n > forward_frame + 40)) begin
+      forward_next_case(forward_frame_slot, forward_frame_path);
+      if (forward_frame_slot >= 0) forward_send_filler();
+    end
+
+    if (stim_q.size() > 0 || offer_live) return;
+
+    // pair of the frame's notification
+    for (int i = forward_notes.size() - 1; i >= 0 && forward_notes[i].e0 >= n; i--)
+      if (forward_notes[i].e0 == n && forward_notes[i].paired) begin
+        item = forward_pair(forward_notes[i].group, n);
+        item.note = i;
+        forward_frame_paired = 1'b1;
+        return;
+      end
+
+    // config writes for t + 4 and t + 12
+    if (forward_frame < 0) return;
+    if (forward_frame_configs == 0 && !forward_unissued(1'b0)) begin
+      forward_config();
+      forward_frame_configs = 1;
+    end else if (forward_frame_configs == 1 && !forward_unissued(1'b1) &&
+                 (forward_frame_paired || !forward_frame_early || n >= forward_frame + 9)) begin
+      forward_config();
+      forward_frame_configs = 2;
     end
   endfunction
 
@@ -1825,16 +1989,21 @@ module arlb_tb;
     end
   endfunction
 
+  // The account follows every edge, so that it knows the sweep steps between the phases.
   task automatic forward_control();
     longint n;
     forever begin
       @(posedge clk_core);
       delay_ps(50);
-      if (!forward_on) continue;
       n = core_edges - 1;
       forward_step(n);
-      forward_feed(n);
-      forward_offer(n);
+      if (!forward_on) continue;
+      if (forward_mode == 0) begin
+        forward_frame_step(n);
+      end else if (forward_mode == 1) begin
+        forward_feed(n);
+        forward_offer_early(n);
+      end
     end
   endtask
 
@@ -1853,12 +2022,13 @@ module arlb_tb;
     wait_idle(20);
     forward_notes.delete();
     forward_items.delete();
+    forward_sent.delete();
     forward_head = 0;
     forward_tallied = 0;
     forward_next_take = 0;
-    forward_last_take = -100;
-    forward_last_issue = -100;
-    forward_last_write = 1'b0;
+    forward_note_take = -100;
+    forward_frame = -1;
+    forward_frame_late = 1'b0;
     forward_mode = mode;
     forward_pressure = pressure;
     forward_on = 1'b1;
@@ -1876,7 +2046,7 @@ module arlb_tb;
     ready_pct[0] = 100;
     ready_pct[1] = 100;
     stop = core_edges + 400;
-    while ((cong_q.size() > 0 || cong_live || forward_waiting_item()) && core_edges < stop)
+    while ((cong_q.size() > 0 || cong_live || forward_unissued(1'b0)) && core_edges < stop)
       @(posedge clk_core);
     cycles(20);
     wait_idle(20);
@@ -1918,6 +2088,7 @@ module arlb_tb;
   // paths stay at 100, so that each update changes the choice.
   task automatic forward_slots();
     desc_rec r;
+    desc_rec w;
     string update;
     string pressure;
     int missed;
@@ -1939,11 +2110,23 @@ module arlb_tb;
     forward_entry_writes();
     fork
       forward_control();
+      forward_link_control();
     join_none
+
+    // The CTRL write is accepted into a quiet intake, so it issues at the next edge.
+    set_reg(A_SWEEP_INTERVAL, FORWARD_SWEEP);
+    w = cfg_write(A_CTRL, 1);
+    w.exp_status = ST_WRITTEN;
+    while (w.acc_edge == 0) @(posedge clk_core);
+    forward_sweep_edge = w.acc_edge + 1;
+    wait_idle(20);
+
     forward_phase(0, 1'b0, 10000);
     forward_phase(0, 1'b1, 10000);
     forward_phase(1, 1'b0, 1500);
     forward_phase(1, 1'b1, 1500);
+    forward_sweep_edge = -1;
+    set_reg(A_CTRL, 0);
 
     // cases missed
     missed = 0;

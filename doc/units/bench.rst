@@ -377,28 +377,56 @@ schedule from the link words it saw accepted and the rules of the table writer n
   from ``c0 + 2``.
 - The engine takes one operation at an idle edge ``t`` and is idle again at ``t + 4``. It claims the bank
   port at ``t + 1`` and ``t + 3``, and no lookup issues at those edges.
-- A config write at the head of the intake is taken instead of a notification once no pair issued at the
-  two edges before, unless the previous operation was also a config write.
+- The sweep counter wraps every 16 edges after the issue edge of the ``CTRL`` write that starts it, and a
+  step is due from the edge after a wrap. A due step is taken ahead of a notification.
+- A config write at the head of the intake is taken once no pair issued at the two edges before, unless the
+  previous operation was also a config write and a sweep step or notification waited one edge earlier.
 - A pair issues at the first unclaimed edge after its acceptance, behind everything older.
 - A notification taken at ``t`` is in slot 0 for the loads at ``t + 1`` to ``t + 3``. Before it is taken,
   its slot is one more than the number of older notifications still in the queue.
 
-The sweep is off and the bench sends nothing else while these checks run, so the account is exact. A
-development copy of the bench that compared the account with the writer's own registers agreed on every
-take, on every issue over 15,486 edges and on the slot of all 2,231 lookups. That copy is not part of the
-bench.
+The bench sends nothing else while these checks run, so the account is exact. A development copy of the
+bench that compared the account with the writer's own registers agreed on every take, every issue and the
+slot of every lookup in 84 runs (14 core periods from 0.80 to 1.0 ns, seeds 1 to 6), over 110,382 takes,
+452,816 edges and 41,810 lookups. That copy is not part of the bench.
 
-A queue that drains every four cycles never shows its eighth word to a lookup, because the link side sees a
-freed place only through its pointer synchronizer and registered ready, and refills it six or seven cycles
-after the pop. The bench therefore sends a config write to an unrelated group two edges after a
-notification is taken while the queue holds five or more words. The engine takes the write between two
-notifications, the queue fills, and the word that refills it is in slot 8 when the pair behind the write
-forwards. With these writes left out the run reached 216 of the 240 cases and failed on every slot 8 case.
+The run reaches each slot by construction rather than by the phase of the two clocks. It sets
+``SWEEP_INTERVAL`` to 16, starts the sweep, and keeps a config write to groups 1000 to 1015 ready for the
+engine. The engine then works in frames of 16 edges. The notification taken at ``t`` opens a frame, config
+writes are taken at ``t + 4`` and ``t + 12``, a sweep step at ``t + 8``, and the next notification at
+``t + 16``. The queue changes only at ``t``. In a frame for slot 0 the queue is empty, so the second write
+may come before the sweep step. Each frame serves one case, slot 0 first and then slots 1 to 8, each into
+paths 0 to 5.
+
+- Slot ``k`` of 1 to 8. At ``t`` the bench sends one notification behind the ``k - 1`` words still queued.
+  Its pair is accepted at ``c0 + 1`` and issues at ``t + 6``, ``t + 8`` or ``t + 14``, before the next
+  take. When the queue holds one word too few, a filler word to groups 1016 to 1023 goes ahead of the
+  notification, which raises the queue by one for the following frames.
+- Slot 8. The queue was full before ``t``, so the word is accepted only when the freed place has crossed
+  back to the link side, at most four link cycles (about 4.45 ns) after ``t``. For any core period of 0.75 ns or
+  more, ``c0`` is then at most ``t + 6`` and the pair issues by ``t + 14``.
+- Slot 0. Into an empty queue the notification is sent for a link edge whose ``c0`` is ``t + 13`` or
+  ``t + 14``. That window is two core periods wide and always holds a link edge. The pair is accepted at
+  ``t + 14`` or ``t + 15`` and issues at ``t + 16``, the edge at which the engine takes the notification.
+
+Without back-pressure the run needs exactly 54 frames at every period tried. With back-pressure the outputs
+are held in two frames of three, and it needs 80. The 24 config write cases come before the sweep starts,
+from a pair, the write and a pair behind it sent into a quiet block, which depends on core edges alone.
+
+The sweep is needed for slot 8. Without it the engine takes a notification at ``t`` and again at ``t + 8``
+at the latest, with one config write in between. The word that fills the queue again is accepted at least
+three link cycles (3.33 ns) after ``t``, and its pair must issue at ``t + 6``, so ``c0`` must be at most
+``t + 4``. That fails for a core period below 0.834 ns. A copy of the bench without the sweep reached all
+240 cases from 0.84 to 0.99 ns, and 216 at 0.80 to 0.83 ns, missing every slot 8 case. The sweep ages each
+row once in 4,096 cycles while the frames run, far from the stale age of 32, so every cost stays exact.
 
 Path ``p`` of groups 900 + 4p to 903 + 4p toggles between cost 0 and 200 with each notification or config
 write, and the other five paths stay at 100, so that seeing or missing an update changes the chosen path.
 The model checks the choice exactly (``INFLIGHT_SHIFT`` = 31, ``BIAS[0]`` = 0). A pair counts for its slot
-only if it was accepted exactly at ``c0 + 1``, and each lane is taken from the port the route left on.
+only if it was accepted exactly at ``c0 + 1``, and each lane is taken from the port the route left on. A
+copy of the bench that sent no filler for slot 8 reached 216 of the 240 cases and failed after its budget
+at 0.80, 0.909 and 0.952 ns. A copy of the RTL whose group compare of slot 8 was held at 0 failed the
+model's check of the chosen path on 30 lookups at the same periods.
 
 Cost bits
 ~~~~~~~~~
