@@ -99,7 +99,7 @@
  
    // LINK STREAMS
    logic [63:0] cong_q [$];
-@@ -416,10 +418,27 @@
+@@ -448,10 +450,27 @@
        addr = entry_addr((read_entry_path >= 0) ? read_entry_path : gen.below(PATHS), gen.range(gen_group_lo, gen_group_hi));
        return make_config(KIND_READ, addr, gen.word());
      end
@@ -127,7 +127,7 @@
    // LINK WORDS
    function automatic logic [63:0] note_word(int group, int path, int cost);
      logic [63:0] w;
-@@ -549,6 +568,9 @@
+@@ -581,6 +600,9 @@
        mismatch($sformatf("%s: directed read expected 0x%08h got 0x%08h", r.describe(), r.exp_rdata, r.out[63:32]));
      if (r.exp_path >= 0 && (status != ST_ROUTED || int'(r.out[134:132]) != r.exp_path))
        mismatch($sformatf("%s: directed path expected %0d got status %0d path %0d", r.describe(), r.exp_path, status, r.out[134:132]));
@@ -137,7 +137,7 @@
      if (status == ST_ROUTED && r.out[134:132] < PATHS && r.forbid_paths[r.out[134:132]])
        mismatch($sformatf("%s: path %0d must not be chosen here", r.describe(), r.out[134:132]));
    endfunction
-@@ -1022,23 +1044,35 @@
+@@ -1172,23 +1194,35 @@
    endtask
  
    task automatic test_workload();
@@ -175,7 +175,7 @@
      $display("FIGURE decisions_per_cycle %0.2f", lowest);
    endtask
  
-@@ -1148,7 +1182,7 @@
+@@ -1321,7 +1355,7 @@
        r.exp_status = ST_READ;
        config_errors++;
      end
@@ -184,7 +184,7 @@
              'h11800, 'h11BFF, 'h11C00, 'h11FFF, 'h12000, 'h1FFFF, 'h20000, 'hFFFFF};
      for (int k = 0; k < 6; k++) bad.push_back('h00100 + gen.below('hFF00));
      for (int k = 0; k < 6; k++) bad.push_back('h20000 + gen.below('hE0000));
-@@ -1216,6 +1250,15 @@
+@@ -1389,6 +1423,15 @@
      wait_idle(20);
      audit();
      cost_ties();
@@ -200,7 +200,7 @@
    endtask
  
    // Candidates a few units apart, with random weights and biases, so that every bit of the cost
-@@ -1355,6 +1398,440 @@
+@@ -1528,6 +1571,440 @@
      audit();
    endtask
  
@@ -641,7 +641,7 @@
    task automatic notify_rounds(int rounds, int group, int path, ref bit toggle);
      int burst;
      for (int i = 0; i < rounds; i++) begin
-@@ -2415,6 +2892,39 @@
+@@ -2828,6 +3305,39 @@
      r = expect_read(A_STAT + S_UNDERFLOW, 2);
      wait_idle(20);
      audit();
@@ -681,7 +681,7 @@
    endtask
  
    task automatic test_backpressure();
-@@ -2620,6 +3130,63 @@
+@@ -3033,6 +3543,63 @@
      ack_auto = 1'b1;
    endtask
  
@@ -745,7 +745,7 @@
    task automatic test_inflight();
      desc_rec r;
      set_reg(A_INFLIGHT_SHIFT, 4);
-@@ -2663,9 +3230,11 @@
+@@ -3076,9 +3643,11 @@
      ack_q.push_back(ack_word(0, 0, 0, 1, 1, 5, 64'hFF_FFFF));
      for (int m = 960; m < 976; m++) ack_all(m);
      audit();
@@ -757,7 +757,7 @@
      set_reg(A_SWEEP_INTERVAL, 16);
      set_reg(A_AGING, 32'h3C05);
      background(128, 0, 63);
-@@ -2689,7 +3258,18 @@
+@@ -3103,7 +3672,18 @@
      ready_pct[0] = 100;
      ready_pct[1] = 100;
      cycles(1000);
