@@ -176,7 +176,7 @@ The interface does not settle the points below, and the bench reads them as foll
 Runs
 ----
 
-All twelve runs take about 2.4 s of Verilator time together. R1 to R10 are the findings of the plan review,
+All twelve runs take 3 to 5 s of Verilator time together. R1 to R10 are the findings of the plan review,
 and S1 to S6 the cases of the second review, in the order of the design review page.
 
 .. list-table::
@@ -518,7 +518,7 @@ cycles, fewer than the link delivers at any core period above 0.28 ns.
        in a link cycle with ``lnk_cong_ready`` low for lack of room. The acknowledgment stream takes all 320
        words and its link reset falls within two link cycles of a taken word. After each init-fill core
        reset both queues are seen full and take 16 words or more, so both pointers wrap. The notification
-       queue is seen full at all 16 read positions, the acknowledgment queue at read position 1.
+       queue is seen full at all 16 read positions, the acknowledgment queue at one or more (the interface gives no count of words at which a ready falls, so the position is not fixed).
      - ``asserted in 27 of 27 cycles of a crossing``, words taken of each stream, first falls and words in
        all per core reset, read positions seen full
    * - ``core_reset``
@@ -535,6 +535,20 @@ core case 3, no notification stream and shorter init fills, no notifications in 
 descriptor ahead of a route, every window run sent late, the acknowledgment stream's link reset after the
 stream, no acknowledgments in the init fills, the queues left empty in the init sweep of ``core_reset``, and
 words dropped from a stream.
+
+Window fills
+~~~~~~~~~~~~
+
+``window`` clears every entry of group 300 at its start and leaves the group without a candidate. With
+``+seed=4`` the run failed at 0.952 and 0.909 ns with "descriptor of message 4 left with a full window": one
+of the 32 routes that filled the window of message 4 had drawn group 300, left with status 1 and took no
+number, so the window held 31 numbers and the watched descriptor rightly took the 32nd. The model agreed
+with the design; the bench's directed check assumed a full window. Whether a fill draws group 300 depends on
+the core period, because ``dec_ready`` is drawn from the same generator at every core edge. The routes that
+fill or wait on a window now draw groups below 256, and each wait test first requires the model to hold
+exactly 32 numbers, which a copy of the bench that put one fill route on group 300 failed. ``window`` then
+passed with seeds 1 to 20 at 0.952 and 0.909 ns. The same draws in ``window_race`` had counted a short fill
+as a window freed ahead of the request; every bank still had two real cases of each kind.
 
 Results
 -------
