@@ -407,10 +407,10 @@ period-draws:
 # and the equivalence of the final netlist run on the final layout. The path mask ECO then gets its own
 # function checks on the patched copy, its flow through detailed routing with the route check, and the
 # equivalence of its final netlist with the patched RTL.
+# Both releases' benches also run at each core period of BENCH_PERIODS, in both simulators, with the X check.
 ci:
 	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
-	sh tb/x_check.sh
-	sh tb/sim_runs.sh
+	$(MAKE) bench-periods
 	$(MAKE) check-floorplan final
 	$(MAKE) checks check-pin-table check-faults
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early

@@ -646,6 +646,19 @@ What is not checked
 - The exact number of words that a link stream takes while the core side is stalled. The bench requires
   at least eight. During the init sweep the design takes nine acknowledgments (eight in the queue and one
   that the core side has already read) and eight notifications, and the documents give neither figure.
+- Resets in the later cycles of a crossing while the block is busy. The crossing cases of ``link_reset``
+  run in background traffic, where a busy table writer or sequence bank can write later than the idle
+  schedule that the cases follow; ``core_reset`` places its cases in an idle block.
+- A reset in each cycle of the read pointer's way back to the link side. The ports show that way only
+  when a queue is full, and a full queue meets a link reset once in ``note_stream`` and once in
+  ``random``, not once per cycle.
+- The late column of a crossing. The bench's account of the table writer's schedule, like the RTL
+  simulation, takes the synchronizer's early column; a netlist run that resolved late would shift the
+  slot of some lookups, and ``visibility`` could then miss cases (its model checks would still hold).
+- Pairs accepted at ``c0`` in ``visibility`` come from random bursts, not by construction; every run at the
+  three periods had more than 350 of them.
+- Link periods other than 1.111 ns (and its up to 5 ps of drift per seed). The forwarding frames hold for a
+  core period of 0.75 ns or more at this link period.
 - The acknowledgment queue full at any read position but 1. Once the sequence banks are initialized the
   core side reads one acknowledgment a cycle, faster than the link can deliver, so the queue fills only
   during the init sweep, after one word has been read. The notification queue is seen full at all sixteen
