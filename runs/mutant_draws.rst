@@ -195,3 +195,113 @@ What still survives
 Over the six draws, six sites survive: 26, 32 and 111 of the sign-off draw, 10 of seed 2, and 102 and 104
 of seed 3. All are listed in the README and the testbench notes with their reasons. Every draw passes
 both bars.
+
+Draws with the bench for any core period
+----------------------------------------
+
+The bench then stopped depending on the ratio of the clocks (testbench notes, section Cases at any core
+period): ``visibility`` fills its pending slots by construction, the reset, queue and reserved-descriptor
+cases are counted, and the window fills avoid the group that routes nowhere. The six draws at the design's
+period were made again with ``make -j3 mutant-draws`` on commit 977db0c, and the three draws of 1.1 at
+0.909 ns with ``make period-draws PERIOD=0.909`` on the same commit, in a copy of the tree whose
+``design.json`` has ``clk_core`` at 0.909 ns (``scripts/period_copy``). The RTL is unchanged, so each seed
+draws the same mutants as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Core period
+     - Seed
+     - All logic (bar 26 of 30)
+     - Control (bar 14 of 20)
+     - Survivors
+   * - ``signoff/arlb.toml``
+     - 0.952 ns
+     - sign-off
+     - 28 of 30
+     - 19 of 20
+     - 26, 32, 111
+   * - ``signoff/arlb_path_mask.toml``
+     - 0.952 ns
+     - sign-off
+     - 28 of 30
+     - 19 of 20
+     - 26, 32, 111
+   * - ``signoff/arlb.toml``
+     - 0.952 ns
+     - 2
+     - 29 of 30
+     - 20 of 20
+     - 10
+   * - ``signoff/arlb_path_mask.toml``
+     - 0.952 ns
+     - 2
+     - 29 of 30
+     - 20 of 20
+     - 10
+   * - ``signoff/arlb.toml``
+     - 0.952 ns
+     - 3
+     - 30 of 30
+     - 17 of 20
+     - 101, 102, 104
+   * - ``signoff/arlb_path_mask.toml``
+     - 0.952 ns
+     - 3
+     - 30 of 30
+     - 17 of 20
+     - 101, 102, 104
+   * - ``signoff/arlb_path_mask.toml``, copy at 0.909 ns
+     - 0.909 ns
+     - sign-off
+     - 28 of 30
+     - 19 of 20
+     - 26, 32, 111
+   * - ``signoff/arlb_path_mask.toml``, copy at 0.909 ns
+     - 0.909 ns
+     - 2
+     - 29 of 30
+     - 20 of 20
+     - 10
+   * - ``signoff/arlb_path_mask.toml``, copy at 0.909 ns
+     - 0.909 ns
+     - 3
+     - 30 of 30
+     - 17 of 20
+     - 101, 102, 104
+
+Every draw passes both bars, and the survivors are the same at both periods. Against the draws of the
+earlier bench, one catch was lost: 101 of seed 3, ``arlb_reset_sync.sv:11``, the first flop of the core
+reset synchronizer without its reset. With it the core side leaves reset one core cycle early. Every port
+then differs from the first rise of ``desc_ready`` on (``scripts/mutant_trace`` on the 1.0 draw of seed 3
+with the earlier bench, a9cde5b: all twelve runs differ first at core edge 494 or 495), but the interface
+lets ``desc_ready`` rise at any time within 300 cycles of the release, and with the new bench every run
+passes. The earlier bench failed it only in ``visibility``, where the shifted phase left slot 8 of the forwarding
+cases unreached: a gate that depended on the clock phase, which the new bench no longer has.
+
+No test was written for 101, because none that the documents support tells it apart. Read from the
+mutated netlist, the flop is 1 at every core edge, so the synchronizer's output still clears at once (the
+readies fall at once and the core is cleared from the next edge), and the link side, whose reset copies
+take the pin directly, is untouched. Counting from the first core edge after ``rst_core_n`` rises, the
+core runs from the third edge in the design and from the second with the mutant, in every phase of both
+clocks. The cleared write pointers reach the core through their synchronizers within 3.72, 3.84 and
+3.97 ns at 0.870, 0.909 and 0.952 ns, inside the 4.45 ns that the bench holds each reset, so the early
+read side still sees empty queues: nothing accepted before a reset shows and nothing after it is lost.
+What remains is ``desc_ready`` one cycle earlier, 258 edges after the release instead of 259, and the
+documents give only the bound of 300 cycles. A copy of the RTL with only that flop's reset removed passed
+all twelve runs at 0.870, 0.909 and 0.952 ns, and ``scripts/mutant_trace`` on the 0.909 ns draw showed the
+ports differing in all twelve runs from the first rise of ``desc_ready``. The power-up case was not
+studied. 101 is listed as a survivor with the others.
+
+A bench under change also caught 10 of seed 2, through a gate that required the acknowledgment queue to be
+seen full at read position 1, that is after exactly nine words. The interface gives no count of words at
+which a ready falls, so that gate took its value from the design; the gate now requires the queue to be
+seen full at any position, and 10 survives as before.
+
+What survives now
+-----------------
+
+Over the nine draws with the new bench, seven sites survive: 26, 32 and 111 of the sign-off draw, 10 of
+seed 2, and 101, 102 and 104 of seed 3, the same on both releases and at both periods. Each is listed
+in the README and the testbench notes with its reason.

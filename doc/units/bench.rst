@@ -558,9 +558,10 @@ On the RTL every run passes. Over all runs, line coverage is 99.9% (808 of 809) 
 reaches.
 
 The mutant check of the sign-off draw catches 28 of 30 drawn mutants and 19 of 20 in control logic, on 1.0
-and on 1.1, in about seven minutes with three cores. The draw with seed 2 catches 29 of 30 and 20
-of 20, and the one with seed 3, with the test for its survivor 18, 30 of 30 and 18 of 20
-(``runs/mutant_draws.rst``). The table lists every survivor that these draws left before the tests of
+and on 1.1, in about twelve minutes with three cores. The draw with seed 2 catches 29 of 30 and 20
+of 20, and the one with seed 3, with the test for its survivor 18, 30 of 30 and 18 of 20 with the bench
+before its change for any core period, and 17 of 20 after it, at 0.952 ns and at 0.909 ns
+(``runs/mutant_draws.rst``). The lost catch is 101 of seed 3, in the table below. The table lists every survivor that these draws left before the tests of
 the section above, and what each test now gives. ``scripts/mutant_trace`` compares every port at every core
 and link edge of all twelve runs with and without a mutant.
 
@@ -622,6 +623,13 @@ and link edge of all twelve runs with and without a mutant.
        0, pointer unmoved). Ports equal in all runs, on 1.0 and 1.1. ``latency`` sends four reserved
        descriptors on lane 1 beside a route on lane 0 and four on lane 0 beside a route on lane 1, and
        fails unless all eight leave so.
+   * - seed 3, 101
+     - the first flop of the core reset synchronizer without its reset (``arlb_reset_sync``)
+     - survives with the bench for any core period, at 0.952 and 0.909 ns. The core leaves reset one cycle
+       early, and ``desc_ready`` rises 258 cycles after the release instead of 259, within the interface's
+       300. The queues' cleared write pointers reach the core before it leaves reset, so nothing is lost or
+       kept. The earlier bench failed it only because the shifted phase left slot 8 of ``visibility``
+       unreached.
 
 The window test for survivor 18 sends, in each bank, a full window and one run whose last number is
 ``next_seq``, of 3, 2 and 31 numbers, reads ``STAT_ACK_ERRORS`` exactly after the acknowledgment margin, and
