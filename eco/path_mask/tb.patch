@@ -641,7 +641,7 @@
    task automatic notify_rounds(int rounds, int group, int path, ref bit toggle);
      int burst;
      for (int i = 0; i < rounds; i++) begin
-@@ -2828,6 +3305,39 @@
+@@ -2830,6 +3307,39 @@
      r = expect_read(A_STAT + S_UNDERFLOW, 2);
      wait_idle(20);
      audit();
@@ -681,7 +681,7 @@
    endtask
  
    task automatic test_backpressure();
-@@ -3033,6 +3543,63 @@
+@@ -3035,6 +3545,63 @@
      ack_auto = 1'b1;
    endtask
  
@@ -745,7 +745,7 @@
    task automatic test_inflight();
      desc_rec r;
      set_reg(A_INFLIGHT_SHIFT, 4);
-@@ -3076,9 +3643,11 @@
+@@ -3078,9 +3645,11 @@
      ack_q.push_back(ack_word(0, 0, 0, 1, 1, 5, 64'hFF_FFFF));
      for (int m = 960; m < 976; m++) ack_all(m);
      audit();
@@ -757,7 +757,7 @@
      set_reg(A_SWEEP_INTERVAL, 16);
      set_reg(A_AGING, 32'h3C05);
      background(128, 0, 63);
-@@ -3103,7 +3672,18 @@
+@@ -3105,7 +3674,18 @@
      ready_pct[0] = 100;
      ready_pct[1] = 100;
      cycles(1000);
