@@ -408,14 +408,27 @@ period-draws:
 # function checks on the patched copy, its flow through detailed routing with the route check, and the
 # equivalence of its final netlist with the patched RTL.
 # Both releases' benches also run at each core period of BENCH_PERIODS, in both simulators, with the X check.
+# The function checks of each release and the layout run side by side, once the patched copy is made.
+CI_JOBS ?= 4
+
 ci:
-	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) path-mask-src
+	$(MAKE) -j3 ci-function-1.0 ci-function-1.1 ci-layout
+
+ci-function-1.0:
+	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function
+
+ci-function-1.1:
+	signoff run signoff/arlb_path_mask.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+	  --out $(BUILD)/signoff/ci_pm_function
 	$(MAKE) bench-periods
+
+ci-layout:
 	$(MAKE) check-floorplan final
 	$(MAKE) checks check-pin-table check-faults
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early
-	$(MAKE) path-mask-src
-	signoff run signoff/arlb_path_mask.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out $(BUILD)/signoff/ci_pm_function
 	$(MAKE) path_mask
 	$(PM_MAKE_CHECKS) equiv-layout
+
+.PHONY: ci-function-1.0 ci-function-1.1 ci-layout
+
