@@ -409,7 +409,7 @@ period-draws:
 # equivalence of its final netlist with the patched RTL.
 # Both releases' benches also run at each core period of BENCH_PERIODS, in both simulators, with the X check.
 # The function checks of each release and the layout run side by side, once the patched copy is made.
-CI_JOBS ?= 4
+CI_JOBS ?= 8
 
 ci:
 	$(MAKE) path-mask-src
