@@ -4,7 +4,9 @@ The bench at three core periods
 ``make bench-periods`` on commit d7e99b3 ran both releases' benches (the 1.0 tree and the patched copy of
 1.1) at core periods of 0.952, 0.909 and 0.870 ns, with the link at 1.111 ns: the twelve runs in Verilator
 (``tb/run_bench.sh``), the same twelve in the four-state simulator (``tb/sim_runs.sh``) and the X check
-(``tb/x_check.sh``). All 18 scripts passed. Excerpt of ``build/bench_periods/summary.txt``:
+(``tb/x_check.sh``). All 18 scripts passed. The bench's later change (977db0c: the acknowledgment queue
+may be seen full at any read position) left every count below as it was; ``make ci`` ran the same target
+on a clean clone of c53bdd6, and all 18 passed again. Excerpt of ``build/bench_periods/summary.txt``:
 
 .. code-block:: text
 
