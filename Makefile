@@ -408,12 +408,13 @@ period-draws:
 # function checks on the patched copy, its flow through detailed routing with the route check, and the
 # equivalence of its final netlist with the patched RTL.
 # Both releases' benches also run at each core period of BENCH_PERIODS, in both simulators, with the X check.
-# The function checks of each release and the layout run side by side, once the patched copy is made.
+# The function checks of each release, the bench at three periods and the layout run side by side, once
+# the patched copy is made.
 CI_JOBS ?= 8
 
 ci:
 	$(MAKE) path-mask-src
-	$(MAKE) -j3 ci-function-1.0 ci-function-1.1 ci-layout
+	$(MAKE) -j4 ci-function-1.0 ci-function-1.1 ci-layout bench-periods
 
 ci-function-1.0:
 	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function
@@ -421,7 +422,6 @@ ci-function-1.0:
 ci-function-1.1:
 	signoff run signoff/arlb_path_mask.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
 	  --out $(BUILD)/signoff/ci_pm_function
-	$(MAKE) bench-periods
 
 ci-layout:
 	$(MAKE) check-floorplan final
