@@ -16,7 +16,7 @@ FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/li
 
 .PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
         routed-picture views checks check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean \
-        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases path-mask-ir-cases
+        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases
 
 all: place picture check-floorplan
 
@@ -103,15 +103,7 @@ views: gds
 	    -- env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(PNR_RUN) flow/arlb/view_sdc_check.tcl || exit 1; \
 	done
 
-# HAND-OFF
-# One folder with the views and the reports of a final layout. Timing and drop reports are copied from
-# the sign-off run, which must have judged the same DEF and GDS and passed. make handoff delivers release
-# 1.1 (the path mask ECO, below); handoff-1.0 collects the 1.0 layout's.
 HANDOFF_DIR := $(BUILD)/handoff/arlb
-
-handoff-1.0: views check-clock
-	scripts/handoff --flow $(FLOW_DIR) --signoff $(BUILD)/signoff/arlb --clock-report $(BUILD)/checks/clock_report.txt \
-	  --clock-report-ff $(BUILD)/checks/clock_report_FF.txt --out $(BUILD)/handoff/arlb_1.0
 
 gds: eco
 	@$(STAGE) $(FLOW_DIR)/6_final.stamp $(FLOW_DIR)/6_final.log \
@@ -206,10 +198,9 @@ worst-paths: $(LAYOUT)
 
 # The sequence banks at full rate, with bump sites at the requested 32 um and at the 50 um of the measured
 # case. The requested pitch must pass. The 50 um case is a comparison, so its verdict is printed and only a
-# run that cannot finish (exit above 1) stops make. The lowest bank powers are those of each release's whole
-# sign-off run (power/instances.tsv): 1.397 mW on 1.0 and 1.469 mW on the 1.1 ECO layout.
-SEQ_BANK_LOWEST_MW     ?= 1.397
-SEQ_BANK_LOWEST_MW_1_1 ?= 1.469
+# run that cannot finish (exit above 1) stops make. SEQ_BANK_LOWEST_MW is the lowest sequence bank power of
+# the whole sign-off run of this layout (power/instances.tsv).
+SEQ_BANK_LOWEST_MW ?= 1.463
 
 ir-cases: gds
 	python3 signoff/ir_cases.py $(FLOW_DIR)/6_final.def --lowest-mw $(SEQ_BANK_LOWEST_MW) --out $(BUILD)/signoff_cases
@@ -217,218 +208,90 @@ ir-cases: gds
 	signoff run $(BUILD)/signoff_cases/arlb_full50.toml --only ir -j 3 --out $(BUILD)/signoff/ir_full50; \
 	  status=$$?; [ $$status -le 1 ]
 
-path-mask-ir-cases: path_mask
-	python3 signoff/ir_cases.py $(PM_LAYOUT)/6_final.def --config signoff/arlb_path_mask.toml \
-	  --lowest-mw $(SEQ_BANK_LOWEST_MW_1_1) --out $(BUILD)/signoff_cases
-	signoff run $(BUILD)/signoff_cases/arlb_path_mask_full32.toml --only ir -j 3 --out $(BUILD)/signoff/pm_ir_full32
-	signoff run $(BUILD)/signoff_cases/arlb_path_mask_full50.toml --only ir -j 3 --out $(BUILD)/signoff/pm_ir_full50; \
-	  status=$$?; [ $$status -le 1 ]
-
 clean:
-	rm -rf $(BUILD)/tech $(SYNTH_DIR) $(FLOW_DIR) $(CHECKS) $(PM_DIR)
+	rm -rf $(BUILD)/tech $(SYNTH_DIR) $(FLOW_DIR) $(CHECKS)
 
-# RELEASE 1.1: PATH MASK ECO
-# The 1.0 tree stays as released. The patches in eco/path_mask/ are applied to a fresh copy under build/,
-# the copy is synthesized with the 1.0 synthesis script for the new registers' names and the equivalence
-# reference, and the ECO script changes the released routed database.
-PM_DIR      := $(BUILD)/eco/path_mask
-PM_SRC      := $(PM_DIR)/src
-PM_SYNTH    := $(PM_DIR)/synth
-PM_LAYOUT   := $(PM_DIR)/layout
-PM_CHECKS   := $(PM_DIR)/checks
-PM_PATCHES  := eco/path_mask/rtl.patch eco/path_mask/tb.patch
-PM_TREE     := $(RTL_FILES) $(shell find tb tests constraints tools -type f | sort) design.json
-PM_RTL      := $(addprefix $(PM_SRC)/,$(RTL_FILES))
-PM_RELEASED := $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef
-
-.PHONY: path_mask path-mask-src path-mask-synth path-mask-function path-mask-checks path-mask-signoff \
-        path-mask-handoff path-mask-drc path-mask-ci
-
-path-mask-src:
-	@$(STAGE) $(PM_DIR)/src.stamp $(PM_DIR)/src.log \
-	  -i eco/path_mask/prepare.sh $(PM_PATCHES) $(PM_TREE) -o $(PM_SRC)/design.json \
-	  -- eco/path_mask/prepare.sh $(PM_SRC)
-
-path-mask-synth: path-mask-src tech
-	@$(STAGE) $(PM_SYNTH)/synth.stamp $(PM_SYNTH)/synth.log \
-	  -i tools/synth.tcl $(TECH) $(FUNC_SDC) $(PM_SRC)/design.json $(PM_RTL) -o $(PM_SYNTH)/arlb.v $(PM_SYNTH)/registers.tsv \
-	  -- $(SYNTH_RUN) $(TECH) constraints/arlb_func.sdc $(PM_SYNTH) $(TOP) $(PM_RTL)
-
-path_mask: path-mask-synth gds
-	@$(STAGE) $(PM_DIR)/locate.stamp $(PM_DIR)/locate.log \
-	  -i eco/path_mask/locate.py $(FLOW_DIR)/6_final.v $(TECH) -o $(PM_DIR)/read_data_nets.txt \
-	  -- python3 eco/path_mask/locate.py $(FLOW_DIR)/6_final.v $(BUILD)/tech/lib/SS/*.lib --out $(PM_DIR)/read_data_nets.txt
-	@$(STAGE) $(PM_LAYOUT)/pm_eco.stamp $(PM_LAYOUT)/pm_eco.log \
-	  -i eco/path_mask/eco.tcl $(FLOW_COMMON) $(PM_RELEASED) $(PM_SYNTH)/registers.tsv $(PM_DIR)/read_data_nets.txt \
-	  -o $(PM_LAYOUT)/pm_4_repair.odb $(PM_LAYOUT)/reports/pm_4_repair.summary.rpt \
-	  -- env ECO_DIR=$(PM_LAYOUT) PATCHED_REGISTERS=$(PM_SYNTH)/registers.tsv CUTS=$(PM_DIR)/read_data_nets.txt \
-	     $(PNR_RUN) eco/path_mask/eco.tcl
-	python3 flow/check_route.py $(PM_LAYOUT)/reports/pm_4_repair.summary.rpt tb/pending
-	@$(STAGE) $(PM_LAYOUT)/6_final.stamp $(PM_LAYOUT)/6_final.log \
-	  -i eco/path_mask/final.tcl $(FLOW_COMMON) $(PM_LAYOUT)/pm_4_repair.odb \
-	  -o $(PM_LAYOUT)/6_final.odb $(PM_LAYOUT)/6_final.def $(PM_LAYOUT)/6_final.v \
-	  -- env ECO_DIR=$(PM_LAYOUT) $(PNR_RUN) eco/path_mask/final.tcl
-	@$(STAGE) $(PM_LAYOUT)/6_final_gds.stamp $(PM_LAYOUT)/6_final_gds.log \
-	  -i flow/stream_gds.sh flow/pin_metal.py $(TECH) $(PM_LAYOUT)/6_final.def -o $(PM_LAYOUT)/6_final.gds \
-	  -- flow/stream_gds.sh $(PM_LAYOUT)/6_final.def $(PM_LAYOUT)/6_final.gds
-	@$(STAGE) $(PM_LAYOUT)/picture.stamp $(PM_LAYOUT)/picture.log \
-	  -i eco/path_mask/picture.tcl $(TECH) $(PM_LAYOUT)/6_final.def -o $(PM_LAYOUT)/eco_cells.png $(PM_LAYOUT)/eco_cells_zoom.png \
-	  -- env QT_QPA_PLATFORM=offscreen ECO_DIR=$(PM_LAYOUT) openroad -no_init -no_splash -gui -exit eco/path_mask/picture.tcl
-
-# The released DEF is rebuilt before anything is judged against it.
-RELEASED_DEF_MD5 := b11be727851bba1be41feda8e3d38af2
-
-check-released: gds
-	@echo "$(RELEASED_DEF_MD5)  $(FLOW_DIR)/6_final.def" | md5sum -c - \
-	  || { echo "check-released: $(FLOW_DIR)/6_final.def is not the released 1.0 DEF"; exit 1; }
-
-# ECO VIEWS
-# The 1.0 view scripts run on the ECO's layout folder.
-PM_VIEW_DIR := $(PM_LAYOUT)/views
-PM_RUN       = env ECO_DIR=$(PM_LAYOUT) FLOW_SCRIPT=$(1) $(PNR_RUN) eco/path_mask/in_eco_dir.tcl
-PM_VIEW_IN  := eco/path_mask/in_eco_dir.tcl $(FLOW_COMMON) constraints/arlb_shift.sdc /opt/signoff/sdc.tcl \
-               $(PM_LAYOUT)/6_final.odb
-
-path-mask-views: path_mask
-	@$(STAGE) $(PM_LAYOUT)/views_layout.stamp $(PM_LAYOUT)/views_layout.log \
-	  -i flow/arlb/layout_views.tcl $(PM_VIEW_IN) $(PM_LAYOUT)/6_final.spef \
-	  -o $(PM_VIEW_DIR)/arlb.lef $(PM_VIEW_DIR)/arlb_SS.spef $(PM_VIEW_DIR)/arlb_TT.spef $(PM_VIEW_DIR)/arlb_FF.spef \
-	  -- $(call PM_RUN,flow/arlb/layout_views.tcl)
-	@for view in $(TIMING_VIEWS); do \
-	  $(STAGE) $(PM_LAYOUT)/views_$$view.stamp $(PM_LAYOUT)/views_$$view.log \
-	    -i flow/arlb/views.tcl $(PM_VIEW_IN) $(PM_VIEW_DIR)/arlb_$${view#*_}.spef -o $(PM_VIEW_DIR)/arlb_$$view.lib \
-	    -- env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(call PM_RUN,flow/arlb/views.tcl) || exit 1; \
-	done
-	@for mode in func shift; do \
-	  $(STAGE) $(PM_LAYOUT)/views_$${mode}_sdc.stamp $(PM_LAYOUT)/views_$${mode}_sdc.log \
-	    -i flow/arlb/view_sdc.tcl $(PM_VIEW_IN) $(PM_VIEW_DIR)/arlb_SS.spef \
-	    -o $(PM_VIEW_DIR)/arlb_$$mode.sdc $(PM_LAYOUT)/reports/views_sdc_$$mode.rpt \
-	    -- env VIEW_MODE=$$mode $(call PM_RUN,flow/arlb/view_sdc.tcl) || exit 1; \
-	done
-	@for view in $(TIMING_VIEWS); do \
-	  $(STAGE) $(PM_LAYOUT)/views_sdc_check_$$view.stamp $(PM_LAYOUT)/views_sdc_check_$$view.log \
-	    -i flow/arlb/view_sdc_check.tcl $(PM_VIEW_IN) $(PM_VIEW_DIR)/arlb_$${view%_*}.sdc $(PM_VIEW_DIR)/arlb_$${view#*_}.spef \
-	    -o $(PM_LAYOUT)/reports/views_sdc_$$view.rpt \
-	    -- env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(call PM_RUN,flow/arlb/view_sdc_check.tcl) || exit 1; \
-	done
-
-# OWN CHECKS ON THE ECO LAYOUT
-# The same scripts as for 1.0, on the ECO's layout and the patched copy. The pin tables must equal the
-# committed 1.0 tables.
-PM_MAKE_CHECKS = EQUIV_DESIGN=$(PM_SRC)/design.json EQUIV_HINTS=$(PM_SYNTH)/hints EQUIV_WORK=$(PM_CHECKS)/equiv \
-                 $(MAKE) LAYOUT=$(PM_LAYOUT)/6_final.odb GDS=$(PM_LAYOUT)/6_final.gds CHECKS=$(PM_CHECKS)
-
-path-mask-checks: path_mask
-	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(PM_LAYOUT)/6_final.def
-	ARLB_TB_OUT=$(abspath $(PM_CHECKS))/tb sh $(PM_SRC)/tb/x_check.sh
-	$(PM_MAKE_CHECKS) checks
-	mkdir -p $(PM_CHECKS)/pins
-	scripts/pin_table $(PM_LAYOUT)/6_final.def $(PM_CHECKS)/pins
-	diff -u doc/pin_order.inc.rst $(PM_CHECKS)/pins/pin_order.inc.rst
-	diff -u doc/pin_list.txt $(PM_CHECKS)/pins/pin_list.txt
-
-# ECO HAND-OFF
-# Release 1.1's views and reports, from the ECO layout and its own sign-off run, which must have passed.
-handoff: path-mask-views path-mask-checks
-	scripts/handoff --flow $(PM_LAYOUT) --signoff $(BUILD)/signoff/arlb_path_mask --release 1.1 \
-	  --clock-report $(PM_CHECKS)/clock_report.txt --clock-report-ff $(PM_CHECKS)/clock_report_FF.txt --out $(HANDOFF_DIR)
+# HAND-OFF
+# The views and reports of the final layout and of its whole sign-off run, which must have passed.
+handoff: views checks
+	scripts/handoff --flow $(FLOW_DIR) --signoff $(SIGNOFF_DIR) --release $(RELEASE) \
+	  --clock-report $(CHECKS)/clock_report.txt --clock-report-ff $(CHECKS)/clock_report_FF.txt --out $(HANDOFF_DIR)
 
 # SIGN-OFF
-# Rebuilds 1.0 to the GDS and shows that its DEF is the released one, signs it off with the own scripts,
-# then builds the path mask ECO on it and signs that off the same way. Any failure, or a step that cannot
-# run, stops it. SIGNOFF_ARGS (for 1.1) and SIGNOFF_ARGS_1_0 take --record or --release. make handoff then
-# delivers 1.1 from the ECO layout.
-SIGNOFF_JOBS     ?= 6
-SIGNOFF_ARGS     ?=
-SIGNOFF_ARGS_1_0 ?=
+# Builds the layout from a clean checkout to the GDS and the views, runs the whole sign-off and the own
+# scripts, and writes the hand-off. Any failure, or a step that cannot run, stops it. SIGNOFF_ARGS takes
+# --record or --release.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+RELEASE      ?= 1.2
 
 signoff:
-	$(MAKE) check-floorplan final check-released
-	signoff run signoff/arlb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS_1_0)
+	$(MAKE) check-floorplan final
+	signoff run signoff/arlb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	sh tb/x_check.sh
 	$(MAKE) checks check-pin-table
-	$(MAKE) path_mask path-mask-views
-	signoff run signoff/arlb_path_mask.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) path-mask-checks
 	$(MAKE) handoff
 
 # DRC WINDOWS
 # Sign-off's DRC on this kit checks 68 of the die's 336 windows, a sample that its seed draws. Each seed in
-# DRC_SEEDS checks another sample of the ECO layout, in a folder of its own; make -j4 runs four side by side.
-# The forty seeds are those of the record in runs/path_mask_drc.rst.
-# scripts/drc_windows counts the distinct windows over the seeds and fails on a run without window files.
+# DRC_SEEDS checks another sample of the final layout, in a folder of its own; make -j4 runs four side by
+# side. scripts/drc_windows counts the distinct windows over the seeds and fails on a run without window
+# files.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 \
              37 38 39 40
 DRC_JOBS  ?= 3
-PM_DRC_RUNS = $(addprefix $(BUILD)/signoff/pm_drc_seed,$(DRC_SEEDS))
+DRC_RUNS   = $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
 
-path-mask-drc: $(addsuffix /report.json,$(PM_DRC_RUNS))
-	$(PYTHON_EXE) scripts/drc_windows 336 $(PM_DRC_RUNS)
+drc-windows: $(addsuffix /report.json,$(DRC_RUNS))
+	$(PYTHON_EXE) scripts/drc_windows 336 $(DRC_RUNS)
 
-$(BUILD)/signoff/pm_drc_seed%/report.json: path_mask
-	signoff run signoff/arlb_path_mask.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
+$(BUILD)/signoff/drc_seed%/report.json: gds
+	signoff run signoff/arlb.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
 
 # BENCH AT OTHER CORE PERIODS
-# The bench must pass, with every gate complete, at core periods other than the design's, so that a faster
-# speed grade can take it as it stands. bench-periods runs both releases' benches at each of BENCH_PERIODS
-# in both simulators, with the X check. mutant-draws makes the draws of DRAWS (release-seed, where seed
-# "signoff" is sign-off's own draw) on the design's period; period-draws makes those of PERIOD_DRAWS in a
+# The bench passes, with every gate complete, at core periods other than the design's. bench-periods runs
+# it at each of BENCH_PERIODS in both simulators, with the X check. mutant-draws makes the draws of DRAWS
+# (seed "signoff" is sign-off's own draw) at the design's period; period-draws makes the same draws in a
 # copy of the tree whose design.json has clk_core at PERIOD. make -j3 runs three draws side by side.
 BENCH_PERIODS ?= 0.952 0.909 0.870
-DRAWS         ?= 1.0-signoff 1.1-signoff 1.0-2 1.1-2 1.0-3 1.1-3
-PERIOD        ?= 0.909
-PERIOD_DRAWS  ?= 1.1-signoff 1.1-2 1.1-3
+DRAWS         ?= signoff 2 3
+PERIOD        ?= 0.952
 DRAW_JOBS     ?= 3
-DRAW_CONFIG_1.0 := signoff/arlb.toml
-DRAW_CONFIG_1.1 := signoff/arlb_path_mask.toml
 draw_seed = $(if $(filter signoff,$(1)),,--seed $(1))
 
-bench-periods: path-mask-src
-	BENCH_PERIODS="$(BENCH_PERIODS)" sh tb/periods.sh $(BUILD)/bench_periods 1.0=. 1.1=$(PM_SRC)
+bench-periods:
+	BENCH_PERIODS="$(BENCH_PERIODS)" sh tb/periods.sh $(BUILD)/bench_periods arlb=.
 
 mutant-draws: $(foreach d,$(DRAWS),$(BUILD)/draws/$(d)/done)
 
-$(BUILD)/draws/%/done: path-mask-src
+$(BUILD)/draws/%/done:
 	rm -f $@
-	signoff run $(DRAW_CONFIG_$(firstword $(subst -, ,$*))) --only design,bench,mutants -j $(DRAW_JOBS) \
-	  $(call draw_seed,$(lastword $(subst -, ,$*))) --out $(@D)
+	signoff run signoff/arlb.toml --only design,bench,mutants -j $(DRAW_JOBS) $(call draw_seed,$*) --out $(@D)
 	touch $@
 
 period-draws:
 	scripts/period_copy $(PERIOD) $(BUILD)/period/$(PERIOD)
-	$(MAKE) -C $(BUILD)/period/$(PERIOD) -j $(words $(PERIOD_DRAWS)) mutant-draws DRAWS="$(PERIOD_DRAWS)" \
-	  DRAW_JOBS=$(DRAW_JOBS)
+	$(MAKE) -C $(BUILD)/period/$(PERIOD) -j $(words $(DRAWS)) mutant-draws DRAWS="$(DRAWS)" DRAW_JOBS=$(DRAW_JOBS)
 
-.PHONY: bench-periods mutant-draws period-draws
+.PHONY: drc-windows bench-periods mutant-draws period-draws
 
 # CONTINUOUS INTEGRATION
 # The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on
-# router violations, unrouted nets or negative slack that tb/pending does not list. The own checks
-# and the equivalence of the final netlist run on the final layout. The path mask ECO then gets its own
-# function checks on the patched copy, its flow through detailed routing with the route check, and the
-# equivalence of its final netlist with the patched RTL.
-# Both releases' benches also run at each core period of BENCH_PERIODS, in both simulators, with the X check.
-# The function checks of each release, the bench at three periods and the layout run side by side, once
-# the patched copy is made.
+# router violations, unrouted nets or negative slack that tb/pending does not list. The own checks, the
+# equivalence of the final netlist, the pin tables and the planted faults run on the final layout, and the
+# early run on the placed design. The bench also runs at each core period of BENCH_PERIODS, in both
+# simulators, with the X check. The three parts run side by side.
 CI_JOBS ?= 8
 
 ci:
-	$(MAKE) path-mask-src
-	$(MAKE) -j4 ci-function-1.0 ci-function-1.1 ci-layout bench-periods
+	$(MAKE) -j3 ci-function ci-layout bench-periods
 
-ci-function-1.0:
+ci-function:
 	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function
-
-ci-function-1.1:
-	signoff run signoff/arlb_path_mask.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
-	  --out $(BUILD)/signoff/ci_pm_function
 
 ci-layout:
 	$(MAKE) check-floorplan final
 	$(MAKE) checks check-pin-table check-faults
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early
-	$(MAKE) path_mask
-	$(PM_MAKE_CHECKS) equiv-layout
 
-.PHONY: ci-function-1.0 ci-function-1.1 ci-layout
-
+.PHONY: ci-function ci-layout

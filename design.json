@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.952,
-      "target_ns": 0.952
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "clk_link",

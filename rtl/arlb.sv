@@ -91,6 +91,7 @@ module arlb
   logic [4:0]                  inflight_shift;
   logic [3:0][3:0]             weight;
   logic [3:0][15:0]            bias;
+  logic [PATHS-1:0]            path_mask;
   logic [PATHS-1:0][23:0]      inflight;
   logic [PATHS-1:0][11:0]      inflight_term;
   logic                        stat_cong_applied;
@@ -129,7 +130,8 @@ module arlb
     .default_cost          (default_cost),
     .inflight_shift        (inflight_shift),
     .weight                (weight),
-    .bias                  (bias)
+    .bias                  (bias),
+    .path_mask             (path_mask)
   );
 
   // TABLE WRITER
@@ -239,6 +241,7 @@ module arlb
       .weight             (weight),
       .bias               (bias),
       .inflight_term      (inflight_term),
+      .path_mask          (path_mask),
       .req_valid          (lane_req_valid[l]),
       .req_message        (lane_req_message[l]),
       .result_valid       (lane_result_valid[l]),

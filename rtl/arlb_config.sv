@@ -26,6 +26,7 @@ module arlb_config
   output logic [4:0]                       inflight_shift,
   output logic [3:0][3:0]                  weight,
   output logic [3:0][15:0]                 bias,
+  output logic [PATHS-1:0]                 path_mask,        // paths taken out of the choice
 
   // READ-ONLY SOURCES
   input  logic [PATHS-1:0][INFLIGHT_W-1:0] inflight,
@@ -59,7 +60,7 @@ module arlb_config
 
   assign low_page      = head_address[19:6] == '0;
   assign offset        = head_address[5:0];
-  assign head_writable = low_page && offset[5:4] == 2'd0 && offset[3:2] != 2'd3;
+  assign head_writable = low_page && offset[5:4] == 2'd0 && (offset[3:2] != 2'd3 || offset[1:0] == 2'd0);
   assign in_inflight   = low_page && offset[5:3] == 3'd2 && offset[2:0] < 3'(PATHS);
   assign in_stat       = low_page && offset[5:3] == 3'd4;
   assign head_register = head_writable || in_inflight || in_stat;
@@ -89,7 +90,8 @@ module arlb_config
           endcase
         end
         2'd1:    head_read_data[3:0]  = weight[offset[1:0]];
-        default: head_read_data[15:0] = bias[offset[1:0]];
+        2'd2:    head_read_data[15:0] = bias[offset[1:0]];
+        default: head_read_data[PATHS-1:0] = path_mask;
       endcase
     end
   end
@@ -104,6 +106,7 @@ module arlb_config
       inflight_shift   <= 5'd8;
       weight           <= {4{4'd1}};
       bias             <= {4{16'h1000}};
+      path_mask        <= '0;
     end else if (write_valid && head_writable) begin
       case (offset[3:2])
         2'd0: begin
@@ -118,7 +121,8 @@ module arlb_config
           endcase
         end
         2'd1:    weight[offset[1:0]] <= write_data[3:0];
-        default: bias[offset[1:0]]   <= write_data[15:0];
+        2'd2:    bias[offset[1:0]]   <= write_data[15:0];
+        default: path_mask           <= write_data[PATHS-1:0];
       endcase
     end
   end

@@ -27,6 +27,7 @@ module arlb_lane
   input  logic [3:0][3:0]                weight,
   input  logic [3:0][15:0]               bias,
   input  logic [PATHS-1:0][11:0]         inflight_term,
+  input  logic [PATHS-1:0]               path_mask,
 
   // SEQUENCE REQUEST
   output logic                           req_valid,
@@ -148,13 +149,10 @@ module arlb_lane
   // ENTRY SELECT AND FORWARDING
   entry_t read_entry [PATHS];
   entry_t merged     [PATHS];
-  logic   merged_any;
 
   always_comb begin
-    merged_any = 1'b0;
     for (int p = 0; p < PATHS; p++) begin
       read_entry[p] = entry_t'(read_data[p][16*s2_group[1:0] +: 16]);
-      merged_any    = merged_any || merged[p].valid;
     end
   end
 
@@ -164,6 +162,21 @@ module arlb_lane
     .pending    (pending),
     .merged     (merged)
   );
+
+  // PATH MASK
+  // A masked path drops out of a route descriptor's candidates. A config read
+  // of a path entry keeps the stored valid bit, since s2_route is low for it.
+  entry_t usable [PATHS];
+  logic   usable_any;
+
+  always_comb begin
+    usable_any = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      usable[p]       = merged[p];
+      usable[p].valid = merged[p].valid && !(s2_route && path_mask[p]);
+      usable_any      = usable_any || usable[p].valid;
+    end
+  end
 
   // STAGE I+2: CANDIDATES AND SEQUENCE REQUEST
   entry_t     candidate [PATHS];
@@ -179,12 +192,12 @@ module arlb_lane
       req_valid <= 1'b0;
     end else begin
       s3_valid  <= s2_valid;
-      req_valid <= s2_valid && s2_route && merged_any;
+      req_valid <= s2_valid && s2_route && usable_any;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate     <= merged;
+    candidate     <= usable;
     req_message   <= s2_message;
     s3_route      <= s2_route;
     s3_status     <= s2_status;

@@ -10,14 +10,14 @@ top_layer = "M7"                 # signals on M1 to M7
 top_supply_layer = "M9"          # M8 and M9 carry supplies only
 
 [timing]
-max_delay_ns = 0.952             # crossings and asynchronous inputs, within one core period
+max_delay_ns = 0.909             # crossings and asynchronous inputs, within one core period
 
 # CLOCKS
 
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 0.952                # 1.05 GHz at SS, 0.63 V, 100 C
+period_ns = 0.909                # 1.10 GHz speed grade at SS, 0.63 V, 100 C
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

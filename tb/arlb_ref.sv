@@ -31,6 +31,7 @@ package arlb_ref;
   localparam int A_INFLIGHT_SHIFT = 'h00003;
   localparam int A_WEIGHT         = 'h00004;
   localparam int A_BIAS           = 'h00008;
+  localparam int A_PATH_MASK      = 'h0000C;
   localparam int A_INFLIGHT       = 'h00010;
   localparam int A_STAT           = 'h00020;
   localparam int A_ENTRY          = 'h10000;
@@ -88,6 +89,7 @@ package arlb_ref;
     if (addr == A_INFLIGHT_SHIFT) return 32'h1F;
     if (addr >= A_WEIGHT && addr < A_WEIGHT + 4) return 32'hF;
     if (addr >= A_BIAS && addr < A_BIAS + 4) return 32'hFFFF;
+    if (addr == A_PATH_MASK) return 32'h3F;
     return 32'h0;
   endfunction
 
@@ -100,6 +102,7 @@ package arlb_ref;
     end
     if (addr <= A_INFLIGHT_SHIFT) return 1;
     if (addr >= A_WEIGHT && addr < A_BIAS + 4) return 1;
+    if (addr == A_PATH_MASK) return 1;
     if (addr >= A_INFLIGHT && addr < A_INFLIGHT + PATHS) return 2;
     if (addr >= A_STAT && addr < A_STAT + 8) return 2;
     return 0;
@@ -160,6 +163,8 @@ package arlb_ref;
     logic [31:0]  exp_rdata = '0;
     logic [5:0]   forbid_paths = '0;
     int           exp_path = -1;
+    int           exp_seq = -1;
+    int           pointer_at = -1;        // the lane's pointer when the model checked it
 
     function int kind();
       return int'(data[1:0]);
@@ -215,6 +220,7 @@ package arlb_ref;
     logic [31:0] inflight_shift;
     logic [31:0] weight [4];
     logic [31:0] bias [4];
+    logic [31:0] path_mask;
 
     // PATH TABLES
     bit          valid [ENTRIES];
@@ -266,6 +272,7 @@ package arlb_ref;
         weight[c] = reg_reset(A_WEIGHT + c);
         bias[c] = reg_reset(A_BIAS + c);
       end
+      path_mask = reg_reset(A_PATH_MASK);
 
       for (int e = 0; e < ENTRIES; e++) begin
         valid[e] = 1'b1;
@@ -669,9 +676,10 @@ package arlb_ref;
       w = int'(weight[cls][3:0]);
       shift = int'(inflight_shift[4:0]);
       any = 1'b0;
+      d.pointer_at = pointer[d.lane];
 
       for (int p = 0; p < PATHS; p++) begin
-        ok[p] = valid[p * GROUPS + group];
+        ok[p] = valid[p * GROUPS + group] && !path_mask[p];
         if (!ok[p]) continue;
         any = 1'b1;
         entry_options(p * GROUPS + group, d, options);
@@ -707,7 +715,8 @@ package arlb_ref;
       end
 
       if (path >= PATHS || !ok[path]) begin
-        err = {err, $sformatf("chose path %0d which is not valid (expected %0d)", path, wanted)};
+        err = {err, $sformatf("chose path %0d which is not valid or is masked (mask 0x%02h, expected %0d)",
+                              path, path_mask[5:0], wanted)};
       end else begin
         for (int q = 0; q < PATHS; q++) begin
           int prio_p;
@@ -786,6 +795,7 @@ package arlb_ref;
       else if (addr == A_SWEEP_INTERVAL) sweep_interval = data;
       else if (addr == A_AGING) aging = data;
       else if (addr == A_INFLIGHT_SHIFT) inflight_shift = data;
+      else if (addr == A_PATH_MASK) path_mask = data;
       else if (addr < A_BIAS) weight[addr - A_WEIGHT] = data;
       else bias[addr - A_BIAS] = data;
       if (addr == A_CTRL || addr == A_SWEEP_INTERVAL) add_epoch(d.acc_ps, d.out_ps);
@@ -836,6 +846,7 @@ package arlb_ref;
         else if (addr == A_SWEEP_INTERVAL) lo = sweep_interval;
         else if (addr == A_AGING) lo = aging;
         else if (addr == A_INFLIGHT_SHIFT) lo = inflight_shift;
+        else if (addr == A_PATH_MASK) lo = path_mask;
         else if (addr < A_BIAS) lo = weight[addr - A_WEIGHT];
         else lo = bias[addr - A_BIAS];
         hi = lo;
