@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_core -period 952 [get_ports clk_core]
+create_clock -name clk_core -period 909 [get_ports clk_core]
 create_clock -name clk_link -period 1111 [get_ports clk_link]
 
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
