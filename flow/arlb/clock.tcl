@@ -11,13 +11,23 @@ set_wire_rc -clock -layer M5
 
 # TREE
 set detached [detach_macro_clocks $macro_clock_pins]
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# The libraries' own slew aim gave the core tree a level more than 1.1's, 20 ps later. A 45 ps aim at the
+# register pins keeps 1.1's depth of six to seven buffers.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew
 attach_macro_clocks $detached
 set_propagated_clock [all_clocks]
 
+# ARRIVAL OF 1.1
+# The port registers keep the block's common latency, so a tree that comes out early is delayed at its
+# root, and all its registers move together.
+set ::clock_tree_built 1
+foreach {clock aim} $clock_arrival_aim {
+  align_clock_arrival $clock $aim $clock_arrival_tolerance SS $clock_delay_buffer
+}
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again, so that the port delays count from the tree's mean arrival.
-set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 

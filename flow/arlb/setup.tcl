@@ -30,6 +30,7 @@ set pin_order flow/arlb/pin_order.tcl
 set lane0_banks {u_bank_l0_p* g_lane?0?.g_bank*}
 set lane1_banks {u_bank_l1_p* g_lane?1?.g_bank*}
 set sequence_banks {u_seq.*}
+set link_strip_cells {u_link_rx.u_cong_fifo.*}
 
 # LAYERS
 set signal_layers M2-M7        ;# M1 carries cell pins only
@@ -49,12 +50,21 @@ set scan_excluded {*.meta*}   ;# first synchronizer stages stay plain flops
 set place_density 0.62
 
 # CLOCK TREE
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 50          ;# ps, against the 60 ps limit
+set clock_max_slew 45          ;# ps at the register pins
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L  ;# a macro clock pin loads about ten flops' worth
 set hold_margin 10             ;# ps
+
+# CLOCK ARRIVAL
+# The chip's tree is balanced to the mean arrival of 1.1 at the registers, 228.7 ps for clk_core and
+# 118.1 ps for clk_link at SS. The aims below are that plus what routing and extraction took off the mean
+# after this stage in the first 1.2 trials (16.4 and 4.7 ps).
+set clock_arrival_aim {clk_core 245.1 clk_link 122.8}
+set clock_arrival_tolerance 4  ;# ps
+set clock_delay_buffer BUFx6f_ASAP7_75t_L  ;# about 8 ps at the link root
 
 # ROUTING
 set clock_layers M4-M7

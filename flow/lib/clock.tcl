@@ -122,3 +122,32 @@ proc iterm_center {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# ROOT DELAY
+# Buffers between a clock port and its tree, one at a time, while the mean arrival at the registers is
+# more than half a buffer's delay before the aim (the first buffer: more than the tolerance). A tree that
+# is already late is left as it is.
+proc align_clock_arrival {clock aim tolerance corner buffer} {
+  set block [ord::get_db_block]
+  set added 0
+  set step [expr {2.0 * $tolerance}]
+  while 1 {
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock $corner]
+    if {$added > 0} {
+      set step [expr {$mean - $last}]
+    }
+    if {$aim - $mean <= $step / 2} break
+    if {$added >= 8} {
+      error [format "clock: %s still %.1f ps before its aim after %d root buffers" $clock [expr {$aim - $mean}] $added]
+    }
+    set port_net [[$block findBTerm $clock] getNet]
+    set index [incr added]
+    insert_buffer -net [$port_net getName] -buffer_cell $buffer -buffer_name clkdelay_${clock}_$index \
+      -net_name clkdelay_${clock}_$index
+    set last $mean
+  }
+  puts [format "clock: %s mean arrival %.1f ps at %s after %d root buffers, aim %.1f ps" $clock $mean \
+    $corner $added $aim]
+  return $added
+}

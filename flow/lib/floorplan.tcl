@@ -56,6 +56,29 @@ proc add_soft_blockage {box} {
   return $blockage
 }
 
+# PLACEMENT REGIONS
+# The named cells must be placed inside the box. Other cells may be placed there too.
+proc add_region {name box patterns} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[matches_any [$inst getName] $patterns]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no cell matches $patterns for region $name"
+  }
+  puts [format "floorplan: region %s holds %d cells in %.2f %.2f %.2f %.2f" $name $members {*}$box]
+  return $region
+}
+
 # TAPS
 # tapcell leaves short row segments beside macros without a tap. Each such segment gets one in its middle.
 proc add_missing_taps {tap_master_name} {
