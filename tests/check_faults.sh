@@ -181,6 +181,20 @@ elif planted $status clock_skew_limit scripts/clock_report.tcl "$copy"; then
     env LAYOUT=$FLOW/6_final.odb REPORT=$OUT/clock_report.txt $PNR_RUN "$copy"
 fi
 
+# The clk_core port registers are held to a release 1.1 reference 20 ps early. It is moved early because a
+# rebuilt tree tends to come out late, which could cancel a late shift.
+reference=$OUT/arrival_reference
+awk '$2 == "port_reference(SS,clk_core)" { printf "clk_core %.1f\n", $3 - 20 }' scripts/clock_report.tcl > "$reference"
+status=$?
+if [ -z "${PNR_RUN:-}" ]; then
+  report clock_port_arrival "FAIL, PNR_RUN is not set (run it through make check-faults)"
+  failed=1
+elif planted $status clock_port_arrival scripts/clock_report.tcl "$reference"; then
+  expect clock_port_arrival "clock_report: FAIL clk_core port registers mean .* from .* of release 1.1, over 10 ps" \
+    env ARRIVAL_REFERENCE="$(cat "$reference")" LAYOUT=$FLOW/6_final.odb REPORT=$OUT/clock_port_arrival.txt \
+    $PNR_RUN scripts/clock_report.tcl
+fi
+
 # THRESHOLD VOLTAGES
 copy=$OUT/slvt_6_final.def
 sed '0,/ \(BUF\|INV\)[A-Za-z0-9]*_ASAP7_75t_[RL] /s/\( \(BUF\|INV\)[A-Za-z0-9]*_ASAP7_75t_\)[RL] /\1SL /' \
