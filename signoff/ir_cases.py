@@ -7,12 +7,14 @@ highest reachable load of the specification (two banks at full rate, a third at 
 be given bank by bank. Every bank is therefore taken at full rate, which bounds that load from above.
 """
 import argparse
+import json
 import os
 import re
 import subprocess
 import sys
 
-FULL_RATE_MW = 5.8          # fakeregfile_128x64 at one read-modify-write a cycle, both clock pins
+# fakeregfile_128x64 at one read-modify-write a cycle, both clock pins: 5.8 mW at 1.05 GHz by its Liberty
+FULL_RATE_PJ = 5.8 * 0.952
 CASES = {
     "full32": 32.0,         # the requested pitch
     "full50": 50.0,         # the pitch of the measured case that the specification scales from
@@ -30,7 +32,14 @@ def main():
     parser.add_argument("--lowest-mw", type=float, required=True,
                         help="lowest workload power of one sequence bank in the whole run, mW")
     parser.add_argument("--out", default="build/signoff_cases")
+    parser.add_argument("--design", default="design.json", help="gives the core clock period")
     args = parser.parse_args()
+
+    # FULL RATE AT THE CORE PERIOD
+    clocks = [clock for clock in json.load(open(args.design))["clocks"] if clock["port"] == "clk_core"]
+    if len(clocks) != 1 or not clocks[0].get("period_ns"):
+        fail(f"no single clk_core period in {args.design}")
+    full_rate_mw = FULL_RATE_PJ / clocks[0]["period_ns"]
 
     # The bump sites and the added macro power stand in an included file, so the case gets its own copy of
     # that file and of the configuration that includes it.
@@ -44,7 +53,7 @@ def main():
         fail(f"no single included file of {args.config} holds fakeregfile_128x64 under power.macro_mw")
     base = open(power[0]).read()
 
-    added = round(FULL_RATE_MW - args.lowest_mw, 3)
+    added = round(full_rate_mw - args.lowest_mw, 3)
     if added <= 0:
         fail(f"the workload already gives {args.lowest_mw} mW a bank")
     base, count = re.subn(r"(?m)^fakeregfile_128x64 = [0-9.]+$", f"fakeregfile_128x64 = {added}", base)
