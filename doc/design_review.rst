@@ -165,7 +165,9 @@ was reviewed before its RTL patch was written, by a reviewer who had no part in 
 block implementation specification and the plan. The reviewer worked the cases by hand and ran nothing.
 Rows P1 to P7 are its findings. Rows P8 to P12 are the hazards that the ECO method itself carries, each
 with the run that shows it handled. Every test and check named below passed at release 1.1, commit 1362aab,
-in the ``make signoff`` runs from clean clones of that commit (``runs/signoff/release1_1_record.txt``).
+in the ``make signoff`` runs from clean clones of that commit (``runs/signoff/release1_1_record.txt``). The
+ECO's make targets and scripts named in the rows stand at that commit (tag ``v1.1``). They left main when the
+path mask was folded into the sources for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -268,3 +270,64 @@ in the ``make signoff`` runs from clean clones of that commit (``runs/signoff/re
      - The mask tests join existing runs; the patched bench keeps the twelve.
      - the design check of the ECO's sign-off run (``bench/runs``: 12 runs); a copy with a thirteenth run
        failed it (``runs/path_mask_eco.rst``)
+
+Speed grade (release 1.2)
+-------------------------
+
+The plan of release 1.2 (*Trelleborg-ARLB design specification*, section Release 1.2) was reviewed before
+design work by a reviewer who had no part in it and was given the block implementation specification and the
+whole plan. The reviewer looked for faults against the budgets, at limits and at mode changes. The slack
+arithmetic at 0.909 ns and the one-period crossing bound were recomputed and held. Each of the five findings
+below was taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The plan kept a missed target listed for as long as 1.1 stayed the product, so 1.2 would never be
+       handed off, although hand-off and the release go on from the best routed database.
+     - major
+     - Each miss stays in ``tb/pending`` with its best figure and cause. Release 1.2 goes out from the best
+       routed database, the README says that it is not signed off at 1.10 GHz, and 1.1 stays the signed-off
+       1.05 GHz grade.
+     - the README's release table and status at the 1.2 release commit, and ``tb/pending`` at that commit
+   * - G2
+     - Folding the path mask edits the 1.0 ``rtl/``, ``constraints/`` and ``flow/``, which the lock held, and
+       the folded bench differs from one locked before the fold. The lock check fails on the first landing.
+     - major
+     - The lock drops the 1.0 sources and flow and holds the folded 1.1 bench and the 1.2 limits. Releases 1.0
+       and 1.1 are rebuilt from their own commits with their own copy of the limits.
+     - ``signoff run --only lock`` on the first 1.2 commit, 21cf3d5: passed, 3 of 3 items
+   * - G3
+     - A rebuilt tree at 360 ps mean insertion against 1.1's 236 ps meets the 380 ps limit, but the port
+       registers clock about 124 ps late against the neighbours. The port budgets count from the block's own
+       mean, so they do not show it.
+     - major
+     - The mean clock arrival at the port registers stays within 10 ps of 1.1's at SS and FF, and the port
+       registers take no useful skew.
+     - the clock script's comparison of the port register mean and the budget reference with 1.1 at SS and FF
+       (``make check-clock``) on the 1.2 layout, and its planted fault ``clock_port_arrival`` in
+       ``tests/check_faults.sh``, a 1.1 reference 20 ps early that must fail (routed trial of b7f2476: port
+       registers +5.6 ps on ``clk_core`` and +4.8 ps on ``clk_link`` at most)
+   * - G4
+     - Delaying the cost registers by 13 ps for setup takes the 9.1 ps hold margin at FF, above all on shift
+       paths whose scan input comes from a chain predecessor at the common latency, and moves the setup
+       failure to the next stage.
+     - major
+     - Useful skew on a register is bounded by its hold slack at FF in ``func`` and ``shift``, and the stage
+       downstream of a delayed register is timed in the same step.
+     - sign-off hold at FF in ``func`` and ``shift`` on the 1.2 layout. No useful skew was applied in 1.2,
+       because the routed layout met setup without it, so the bound was not exercised.
+   * - G5
+     - The bump sites were sized with 3 mW per SRAM, the full read rate at 1.05 GHz. At 1.10 GHz the floor is
+       3.14 mW.
+     - minor
+     - Power and IR are run at 1.10 GHz with a 3.14 mW floor on the same bump sites, and the full-rate IR
+       cases scale a sequence bank's power to the core period.
+     - sign-off ir at the 3.14 mW floor and the full-rate IR cases (``make ir-cases``) on the 1.2 layout

@@ -14,7 +14,8 @@ the core area over 1.3, rounded to a row (0.27 um), and the width is 1.3 times t
 (0.054 um). The die adds 1.08 um on each side for the pins. The first synthesis of the full RTL gave
 8,129 um2 of cells, and 9,364 um2 after the scan swap, for a core of 204.98 by 157.68 um. The frozen RTL
 gives 9,274 um2 after the scan swap, so the core is 204.66 by 157.41 um. That outline is held from RTL freeze
-on, and the floorplan script prints the outline that 62% would give beside it.
+on, and the floorplan script prints the outline that 62% would give beside it. The RTL with the path mask
+gives 9,331 um2 after the scan swap and the same outline at 62%.
 
 Width budget
 ------------
@@ -30,7 +31,7 @@ left, and the floorplan script stops when it falls below 5.4 um.
      - Derivation
    * - Intake strip
      - W - 181.09
-     - 23.90 at the current size
+     - 23.58 at the current size
    * - Path bank row
      - 135.10
      - 6 x 16.72 + 3 x 10.152 + 2 x 2.16
@@ -52,7 +53,8 @@ Height budget
 
 - Lane 0 banks sit on the south core edge (42 um).
 - Lane 1 banks sit 12.15 um below the north core edge (42 um). The strip above them holds the link
-  FIFOs and the table writer next to the north pins.
+  FIFOs and the table writer next to the north pins, and a placement region keeps the congestion FIFO in
+  it (section Link strip).
 - The band between the rows (61.5 um at the current size) holds each lane's cost and argmin logic,
   lane 0 in its lower half and lane 1 in its upper half.
 - The sequence columns are stacked from the south edge with 2.16 um between banks (140.88 um). The
@@ -79,6 +81,74 @@ names. The patterns are set in ``flow/arlb/setup.tcl``.
   blockages, so global placement keeps unrelated logic out of them and leaves room for the read
   registers' hold buffers. At the current size the read registers meet setup by over 600 ps from
   outside the channels, so they are not moved into them.
+
+Link strip
+----------
+
+The congestion FIFO (``u_link_rx.u_cong_fifo``, 200 cells) is held in the link strip by a placement region.
+The region runs from the west end of the path rows to the middle of the core, and from one halo above lane
+1's banks to the north core edge, which is 24.66 to 103.41 um by 147.42 to 158.49 um at the current size.
+It lies under the ``lnk_cong_*`` pins and ends at the middle, next to the ``clk_link`` pin and the
+acknowledgment FIFO. Other cells may be placed in it too. The pattern is ``link_strip_cells`` in
+``flow/arlb/setup.tcl``, and the floorplan script stops when it matches no cell.
+
+The region was added for release 1.2. Left free at 0.909 ns, the placer pulled the FIFO west of the middle
+and down towards both lanes' forwarding compare, about 90 um from the ``clk_link`` pin. The link tree then
+needed a level more than 1.1's, and its mean arrival after tree synthesis was about 137 ps, against about
+114 ps with the region and an aim of 122.8 ps (section Clock tree). A tree that is late cannot be brought
+back by the root delay. The FIFO's words cross into ``clk_core`` under the one-period bound. Their slack at SS
+fell from 273.6 ps in the first trial to 166.1 ps with the region (flow's extraction, ``make worst-paths``
+sessions of both routed trials), which is still far from the bound.
+
+Clock tree
+----------
+
+The tree settings are in ``flow/arlb/setup.tcl`` and the steps in ``flow/arlb/clock.tcl``. In release 1.2
+the trees are built to the depth of 1.1's, and a tree that comes out early is delayed at its root, so that
+the mean arrival at the port registers stays within 10 ps of 1.1's at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Setting
+     - Value
+     - Reason
+   * - Tree buffers
+     - ``BUFx12f`` and ``BUFx16f`` (LVT), ``BUFx16f`` at the root
+     - with the slew aim below they keep the core tree at 1.1's depth of six to seven buffers. 1.0 and 1.1
+       also allowed ``BUFx4`` and ``BUFx8``.
+   * - Slew aim at the register pins
+     - 45 ps
+     - with the libraries' own aim the core tree had a level more than 1.1's and came out about 20 ps later
+   * - Skew aim
+     - 50 ps
+     - against the 60 ps limit
+   * - Clock wire estimate
+     - M5
+     - the platform's default of 51 ohm/um is too high for a tree routed on M5 and M6 (19 ohm/um on M5)
+   * - Clock routing layers
+     - M4 to M7
+     -
+   * - Root delay buffer
+     - ``BUFx6f`` (LVT), about 8 ps
+     - added at the clock port of a tree that is early
+   * - Arrival aims at SS
+     - ``clk_core`` 245.1 ps, ``clk_link`` 122.8 ps, within 4 ps
+     - 1.1's arrival plus what routing takes off the mean after the tree
+
+The aims start from the mean arrival of 1.1 that sign-off takes at SS, 228.7 ps for ``clk_core`` and
+118.1 ps for ``clk_link``. The flow judges the tree after clock tree synthesis with parasitics estimated
+from placement, and in the first 1.2 trials routing and extraction then took 16.4 ps and 4.7 ps off the
+mean. The aims are therefore 228.7 + 16.4 = 245.1 ps and 118.1 + 4.7 = 122.8 ps.
+
+After tree synthesis the macro clock pins are hung on the tree, and then each clock is brought to its aim.
+While the mean arrival at SS is earlier than the aim by more than half the delay of the last buffer added
+(by more than the 4 ps tolerance before the first), one more root buffer is inserted between the clock
+port and its tree, and the mean is measured again. A tree that is already at or past its aim is left as it
+is, and the step stops with an error after eight buffers. The SDC is then read again, so that the port
+delays count from the tree's new mean. In the 1.2 runs so far the core tree has needed no root buffer and
+the link tree one.
 
 Pins
 ----

@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.05 GHz (0.952 ns)
+     - core clock, 1.10 GHz (0.909 ns); 1.05 GHz (0.952 ns) in releases 1.0 and 1.1
    * - ``rst_core_n``
      - in
      - 1
@@ -503,3 +503,13 @@ asserted. A transfer at a clock edge less than 100 ps after a reset falls is out
 
 Minimum reset lengths: ``rst_core_n`` must stay low for at least four ``clk_core`` cycles and four ``clk_link``
 cycles, and ``rst_link_n`` for at least four ``clk_link`` cycles. Both clocks run during a reset.
+
+Release 1.2
+-----------
+
+Release 1.2 has the ports, register map and behaviour of release 1.1 at a core clock of 0.909 ns (1.10 GHz at
+SS). The rules on this page count core or link cycles, apart from the 100 ps after a reset falls, and each
+holds unchanged at that period. The outline, the pins and their order, the scan ports and the 17 chains are
+those of 1.1. The mean clock arrival at the registers behind the ports stays within 10 ps of 1.1's at SS and
+FF, so the port budgets, which count from that arrival, mean the same to the chip as in 1.1
+(*Trelleborg-ARLB design specification*, section Release 1.2).

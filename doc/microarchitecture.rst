@@ -25,7 +25,7 @@ at the earliest, so the interface's edge numbers are ``E1 = I``.
      - bank read
    * - ``I+2`` (E3)
      - candidate registers, 16 bits a path; sequence request registers
-     - entry select by ``group[1:0]``, forwarding from the pending set, any-valid
+     - entry select by ``group[1:0]``, forwarding from the pending set, path mask, any-valid
    * - ``I+3`` (E4)
      - cost registers
      - weight multiply, in-flight term, bias, saturation
@@ -104,9 +104,11 @@ Units and their boundaries
 ``arlb_lane``
     Stages ``I`` to ``I+5`` of one lane: lookup, read registers, entry select, forwarding (an ``arlb_forward``),
     any-valid, sequence request, cost, the argmin in two stages and the rotating pointer. It sees only bits
-    ``[39:0]`` of its descriptor, since the pair queue keeps the whole descriptor from issue. A read of a path
-    entry takes path ``p``'s merged candidate at ``I+2`` and passes it to the pair queue at ``I+5``. A read of
-    a register is taken from ``arlb_config`` into the pair queue at issue.
+    ``[39:0]`` of its descriptor, since the pair queue keeps the whole descriptor from issue. For a route,
+    the merged valid bit of each path set in ``path_mask`` is cleared before the candidate registers and
+    any-valid, so a fully masked route asks for no number. A read of a path entry takes path ``p``'s merged
+    candidate, unmasked, at ``I+2`` and passes it to the pair queue at ``I+5``. A read of a register is taken
+    from ``arlb_config`` into the pair queue at issue.
 
 ``arlb_pair_queue``
     ``PAIR_SLOTS`` pair entries from issue to assembly, with the sequence results written in by slot, and a
@@ -136,6 +138,7 @@ Units and their boundaries
 
 ``arlb_config``
     Registers and statistics counters, the register read mux, and the address decode that gives status 5.
+    It drives ``path_mask`` (``PATH_MASK[5:0]``) to both lanes.
 
 ``arlb_cdc_fifo``, ``arlb_sync``, ``arlb_reset_sync``, ``arlb_clock_gate``
     Asynchronous FIFO with Gray pointers, two-flop synchronizer, reset synchronizer (asserted at once, released

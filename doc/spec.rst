@@ -175,8 +175,9 @@ carries each path's 16-bit entry across the lane and also holds the forwarding c
 over E5 and E6: the compares are registered, and only the pointer's last gates come after them.
 
 The table below gives the worst slack of each layout stage at SS with 5% OCV, in the ``func`` mode, from the
-flow's own reports of the frozen RTL (placement with ideal clocks, later stages with the tree and, after
-routing, extracted parasitics). Hold is repaired at SS and FF.
+flow's own reports of the frozen 1.0 RTL at 0.952 ns (placement with ideal clocks, later stages with the tree
+and, after routing, extracted parasitics). Hold is repaired at SS and FF. The figures at 0.909 ns are given
+under Release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +352,7 @@ Clocks, resets and modes
      - Uncertainty (setup, hold)
      - Domain
    * - ``clk_core``
-     - 0.952 ns (1.05 GHz at SS, 0.63 V, 100 C)
+     - 0.909 ns (1.10 GHz at SS, 0.63 V, 100 C); 0.952 ns (1.05 GHz) in releases 1.0 and 1.1
      - 10 ns
      - 30 ps, 8 ps
      - everything but the FIFO write sides
@@ -363,8 +364,9 @@ Clocks, resets and modes
 
 The modes are ``func`` and ``shift``, and the SDC names each clock after its port in both. The crossings are
 the Gray pointers of the two FIFOs, their storage words as read by the core, and the reset synchronizers. Each
-crossing has ``set_max_delay -ignore_clock_latency`` of one core period (0.952 ns) and ``set_false_path
--hold``. The storage words are read only once the synchronized write pointer covers them.
+crossing has ``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns, and 0.952 ns in 1.0 and
+1.1) and ``set_false_path -hold``. The storage words are read only once the synchronized write pointer
+covers them.
 
 Both resets are asynchronous active-low inputs. Each goes through ``arlb_reset_sync``, which asserts at once and
 releases after two edges, into a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
@@ -444,8 +446,8 @@ Each budget applies to inputs and outputs alike and counts from the mean clock a
 because the chip balances this block and its neighbours to one latency. Inputs are driven by
 ``BUFx2_ASAP7_75t_R``. Outputs drive 4 fF, and 10 fF across the north channel. Each input lands on a register
 at its edge and each output leaves from one, with one buffer at the port. The time left inside the block is
-the period less the budget and the setup uncertainty: 522 ps for descriptors, 502 ps for decorated outputs and
-516 ps for the link streams.
+the period less the budget and the setup uncertainty: 479 ps for descriptors and 459 ps for decorated outputs
+at 0.909 ns (522 and 502 ps at 0.952 ns), and 516 ps for the link streams.
 
 Floorplan
 ---------
@@ -490,6 +492,8 @@ die of 206.82 x 159.57 um, or 33,002 um2. This outline is held from RTL freeze o
   strips share the 195 - 133 - 37 = 25 um of width that is left.
 - Macros are placed on the manufacturing grid flush with the core edge, so that no short row without taps is
   left beside them. Each channel has a soft blockage against unrelated logic.
+- From release 1.2 a placement region holds the congestion FIFO in the link strip, next to its pins
+  (*Floorplan implementation*, section Link strip).
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +535,9 @@ Clock tree
   macros.
 - The macro clock pins are detached before tree synthesis and hung on the register tree afterwards. Any early
   tap that they get for hold must stay inside the 60 ps window.
+- From release 1.2 the mean arrival at the port registers must stay within 10 ps of 1.1's at SS and FF
+  (section Release 1.2). The flow builds both trees to 1.1's depth and delays a tree that comes out early at
+  its root (*Floorplan implementation*, section Clock tree).
 
 Power grid and static IR drop
 -----------------------------
@@ -540,16 +547,19 @@ and an M8 and M9 mesh. M8 and M9 carry supplies only. The block is fed at the ch
 bump is modelled over its pad footprint in the sign-off configuration. The static drop on each rail must be at
 most 3%.
 
-By their Liberty at full rate a ``fakeram_256x64`` draws about 2.95 mW and a ``fakeregfile_128x64`` about
-5.8 mW (two clock pins). Each SRAM counts at no less than 3 mW at full read rate, and the sign-off
-configuration adds the difference where the workload gives less. Each sequence bank port has a clock gate, so a
-bank draws its full 5.8 mW only when it performs a read-modify-write every cycle.
+By their Liberty at full rate and 1.05 GHz a ``fakeram_256x64`` draws about 2.95 mW and a
+``fakeregfile_128x64`` about 5.8 mW (two clock pins). The energy of an access does not change with the clock,
+so at 1.10 GHz full rate is 3.09 and 6.07 mW. Each SRAM counts at no less than the specification's 3 mW at
+full read rate, which is 3.14 mW at 1.10 GHz, and the sign-off configuration adds the difference where the
+workload gives less. Each sequence bank port has a clock gate, so a bank draws its full rate only when it
+performs a read-modify-write every cycle.
 
 We scale the drop from one measured ASAP7 case in the sign-off command's notes on closing a design (section
 asap7). A mesh up to M9 at 1.6 W/mm2, fed by bumps 50 um apart on each rail and modelled over 16 um pads,
 dropped 1.3%, and a block inside it added 0.2%. We scale the 1.3% with power density and with the square of
 the bump pitch, and the 0.2% with power density alone. Solving for 3% gives the pitch in the table. The
-standard cells and clock tree are taken at 25 mW until the first workload power run replaces that figure.
+standard cells and clock tree are taken at 25 mW at 1.05 GHz, and 26.2 mW at 1.10 GHz, until a workload power
+run replaces that figure. The table is worked at 1.10 GHz.
 
 .. list-table::
    :header-rows: 1
@@ -561,29 +571,35 @@ standard cells and clock tree are taken at 25 mW until the first workload power 
      - Density
      - Pitch for 3%
    * - Block, all SRAMs at full rate (bound)
-     - 107 mW
+     - 112 mW
      - 29,250 um2
-     - 3.7 W/mm2
-     - 46 um
+     - 3.8 W/mm2
+     - 45.0 um
    * - Sequence columns, all banks at full rate
-     - 46.4 mW
+     - 48.6 mW
      - 4,935 um2
-     - 9.4 W/mm2
-     - 24 um
+     - 9.8 W/mm2
+     - 23.5 um
    * - Sequence columns, highest reachable load
-     - 31.6 mW
+     - 32.8 mW
      - 4,935 um2
-     - 6.4 W/mm2
-     - 32 um
+     - 6.65 W/mm2
+     - 31.7 um
 
 The column figures treat the density as if it covered the whole mesh, which errs high because the columns are
 about one bump pitch wide. The eight sequence banks cannot all run at full rate. The lanes make at most two
-requests a cycle and the link delivers at most one acknowledgment a link cycle (0.86 a core cycle), so at most
-two banks run at full rate and a third at 86%, while the other five count at 3 mW.
+requests a cycle and the link delivers at most one acknowledgment a link cycle (0.82 a core cycle), so at most
+two banks run at full rate and a third at 82%, while the other five count at 3.14 mW. The third bank's power
+is set by the link rate and is 4.97 mW at either clock.
 
-We therefore ask for bump sites at a pitch of at most 32 um on each rail over the block. This figure is an
-estimate. It rests on the typical-only SRAM Liberty, on a mesh like the measured one, and on the cell power
-above, and the sign-off power and IR checks on the workload activity replace it.
+At 1.05 GHz the three cases gave 107, 46.4 and 31.6 mW and pitches of 46, 24 and 32 um, and we asked for bump
+sites at a pitch of at most 32 um on each rail over the block. Release 1.2 keeps those sites. By the estimate
+its highest reachable load wants 31.7 um, 0.3 um closer than the sites. The estimate errs high, and on the
+1.1 layout at 32 um sign-off measured 1.15% on the workload and 1.60% with every sequence bank at full rate
+(``runs/ir_cases.rst``), so we keep the sites and let sign-off's IR check and the full-rate IR cases on the
+1.2 layout decide. These figures are estimates. They rest on the typical-only SRAM Liberty, on a mesh like
+the measured one, and on the cell power above, and the sign-off power and IR checks on the workload activity
+replace them.
 
 Threshold voltage
 -----------------
@@ -617,6 +633,8 @@ DRC and LVS. The project measures the rest with scripts of its own.
      - at most 380 ps at SS at each flop, macros reported separately
    * - Core clock skew
      - at most 60 ps
+   * - Mean clock arrival at the port registers, and sign-off's mean that the port budgets count from
+     - within 10 ps of release 1.1 at SS and at FF, for both clocks (release 1.2)
    * - RVT share of standard cells
      - at least 30% (35% aimed at)
    * - SLVT cells
@@ -630,8 +648,8 @@ DRC and LVS. The project measures the rest with scripts of its own.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9703a4b, the last commit that changed ``rtl/``. The whole sign-off run on the
-routed block found nothing in it to change. The outline recorded under Floorplan (core 204.66 x 157.41 um,
+The RTL was frozen at commit 9703a4b, then the last commit that changed ``rtl/``. The whole sign-off run on
+the routed block found nothing in it to change. The outline recorded under Floorplan (core 204.66 x 157.41 um,
 die 206.82 x 159.57 um, 33,002 um2) is held from then on. A later RTL change needs a reason from a report, a
 review or a failing test, stated in its commit.
 
@@ -646,17 +664,18 @@ Changes after freeze:
    * - ``window_t`` removed from ``arlb_pkg.sv`` (commit e983e03)
      - a read of the landed RTL found the type unused, since the sequence unit stores its own word format
      - the synthesized netlist is byte-identical, and the final netlist is still equivalent to the RTL
-
-Release 1.1 leaves ``rtl/`` as released. Its RTL change, the path mask, is the patch
-``eco/path_mask/rtl.patch``, which make applies to a copy (section Path mask (release 1.1)).
+   * - path mask in ``arlb_config``, ``arlb_lane`` and ``arlb`` (commit 21cf3d5)
+     - release 1.1's function, until then a patch applied to a copy of the frozen tree
+     - ``rtl/`` is byte for byte the 1.1 patched copy, and equivalence proves it equal to the netlist of the
+       released 1.1 layout (``runs/fold.rst``)
 
 Path mask (release 1.1)
 -----------------------
 
-Release 1.1 adds one register, ``PATH_MASK`` at ``0x0000C``. A set bit ``p`` takes path ``p`` out of the
+Release 1.1 added one register, ``PATH_MASK`` at ``0x0000C``. A set bit ``p`` takes path ``p`` out of the
 choice in both lanes and for every group, without touching the tables. Before 1.1, taking a failed link or
 plane out of service needed 1,024 config writes of path entries per path, and lost the valid bit of each.
-*Interface* describes 1.1, and its section Configuration registers says what 1.0 lacks.
+*Interface* describes the block with the mask, and its section Configuration registers says what 1.0 lacks.
 
 Function
 ~~~~~~~~
@@ -702,85 +721,125 @@ mask AND and the any-valid OR add about three gates to the request path, and the
 to the lanes starts a full cycle early. A copy would add twelve flops, twelve scan positions and one more
 cycle to the ordering argument without a slack gain.
 
-ECO on the 1.0 layout
+Implementation in 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
-1.0's RTL, testbench, constraints and flow are kept as released, so that the make flow still rebuilds the 1.0
-database. The change is applied as an ECO: ``eco/path_mask/`` holds the RTL patch and the testbench and
-reference model patch, and a script of the ECO on the released routed database. ``make path_mask`` applies
-the patches to a fresh copy of the frozen tree under ``build/``, synthesizes that copy with the 1.0
-synthesis script, and runs the ECO script.
+Release 1.1 built the mask as an ECO on the routed 1.0 layout: an explicit netlist change by script, with the
+RTL and bench changes kept as patches on a copy of the frozen tree and a sign-off configuration of its own.
+That account, its scripts and its records stand at commit 1362aab (tag ``v1.1``). From release 1.2 the mask
+is part of ``rtl/`` and ``tb/``, and the flow synthesizes, places, stitches and routes it with the rest of the
+block.
 
-Synthesis numbers gates and nets afresh, so the patched netlist serves only for the names of the new
-registers and as the reference of the equivalence check. The ECO is an explicit netlist change:
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 function, path mask included, implemented again for a faster speed grade:
+``clk_core`` at 0.909 ns (1.10 GHz) at SS, 0.63 V and 100 C. It is a drop-in for the chip. The chip
+floorplan, the neighbours' wiring, the chip's clock balance and the bump sites do not change, so the layout
+keeps the outline, pins, pin order, scan ports and chain count of 1.1 and the clock arrival at its port
+registers. Every other requirement holds as for 1.0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 40 30 30
 
-   * - 1.0 net cut and driven again
-     - New function
-     - Found by
-   * - D of each lane's candidate valid bit ``candidate[p][15]`` (12)
-     - old value, cleared when ``PATH_MASK[p]`` and ``s2_route``
-     - register name
-   * - D of each lane's sequence request ``req_valid`` (2)
-     - old value AND any of the lane's new candidate valid bits
-     - register name
-   * - D of lane 0's ``s1_status[2:0]``
-     - 2 or 3 for a config write or read of ``0x0000C``, else old value
-     - register name
-   * - the read data that the pair queue stores at issue, bits ``[5:0]`` (6)
-     - old value OR ``PATH_MASK[i]`` for a config read of ``0x0000C``
-     - the one net of each bit common to the fan-in of all sixteen pair-queue slots
+   * - Item
+     - 1.1
+     - 1.2
+   * - ``clk_core`` in ``func``, uncertainty 30 ps and 8 ps
+     - 0.952 ns
+     - 0.909 ns
+   * - crossing and asynchronous input bound
+     - 0.952 ns
+     - 0.909 ns (one core period)
+   * - ``clk_link``, scan shift, port budgets, insertion and skew limits
+     - as for 1.0
+     - unchanged
+   * - outline
+     - die 206.82 x 159.57 um, core 204.66 x 157.41 um
+     - identical
+   * - pins, pin order, scan ports
+     - 17 chains, 16 on ``clk_core`` and one on ``clk_link``
+     - identical
+   * - mean clock arrival at the port registers, SS and FF
+     - as measured on the 1.1 layout (below)
+     - within 10 ps of 1.1
+   * - latency, throughput
+     - 7 cycles, at least 1.8 decisions per cycle
+     - unchanged in cycles
+   * - SRAM floor for power and IR
+     - 3 mW
+     - 3.14 mW (full read rate at 1.10 GHz)
 
-The six mask registers take the names that synthesis gives them in the patched copy. They are scan flops
-like every other core register. Their write enable is the issue decision itself, taken from the D input of
-the intake register that records an issue (``recent_issue[0]``, which loads the decision gated by the
-synchronized reset), ANDed with a head entry of kind 1 whose 20 address bits equal ``0x0000C``. The data
-comes from the head entry's bits ``[37:32]``, and the synchronized core reset clears the registers. New
-gates take the prefix ``eco_pm_``.
+The bench is cycle-based and takes its core period from the design description. On the folded RTL at
+0.909 ns it passes with 1.85 decisions per cycle and a latency of seven cycles (testbench notes, section
+Results). Beyond the fold, no RTL change has been made for 1.2.
 
-The 1.0 status decode and the 1.0 ``BIAS`` write decode are left as they are. In 1.0 the ``BIAS`` write is
-gated by the writable-address decode, which excludes ``0x0000C``, so a write of ``0x0000C`` never reaches
-``BIAS``. Its status is overridden at lane 0's stage 1, so it cannot leave with status 5.
+Clock arrival
+~~~~~~~~~~~~~
 
-In 1.0 the register read mux gives zero for an address that is not a defined register, and the pair queue
-stores that read data for every config read, whatever the descriptor's bits ``[63:32]`` hold. A read of
-``0x0000C`` therefore stores zero, and ORing the mask into bits ``[5:0]`` gives the 1.1 data exactly. The
-net of each bit is found by function, not by name: among the nets that feed all sixteen slots' bit and no
-other bit, the one nearest the slots that follows the head entry's bit for a route descriptor and is zero
-for a read of ``0x0000C``, both checked by evaluating the 1.0 netlist with the cells' Liberty functions
-over random register states. This rejects the data path of a path-entry read, which feeds the same slot
-bits at I+5.
+The chip's tree is balanced to 1.1, and the transmit engine and packet builder exchange flops with the port
+registers without retiming. The port registers are the flops that capture a data input or launch a data
+output, found from the data ports through the timing graph. They take no useful skew and keep the block's
+common latency. The clock script compares two means with 1.1 at SS and at FF, and each must be within
+10 ps:
 
-Each new flop's clock pin joins the leaf of the core tree that clocks the nearest ungated flop, and its scan
-enable the net of its chain neighbour. The chain is cut after the chain flop nearest to the new flop: that
-flop's onward scan net drives the new flop's SI, and the new flop's QN takes over the onward pin. Clock
-insertion and skew are measured again on the ECO layout at SS and FF, and hold is repaired at both corners
-over the functional SDC, which leaves ``scan_en`` free and so covers the shift paths too.
+.. list-table::
+   :header-rows: 1
 
-We estimate 6 flops and about 70 gates, and up to 40 repair buffers, about 120 cells in all. The new cells
-go into free sites near their loads, and no 1.0 cell is moved where that can be avoided. The fillers are
-taken out first and placed again at the end, so fill is not counted among the added or moved cells. Setup,
-hold, slew and load are repaired on the touched nets only, the touched nets are routed again, and the block
-is filled again. A database is saved after each step.
+   * - Mean, release 1.1
+     - ``clk_core`` SS
+     - ``clk_core`` FF
+     - ``clk_link`` SS
+     - ``clk_link`` FF
+   * - late arrival at the port registers, by the clock script on the 1.1 layout
+     - 234.3 ps
+     - 138.7 ps
+     - 122.4 ps
+     - 69.0 ps
+   * - sign-off's mean, which the port budgets count from (integration notes of 1.1)
+     - 228.7 ps
+     - 137.4 ps
+     - 118.1 ps
+     - 67.1 ps
 
-Scan
-~~~~
+The port budgets count from the block's own mean arrival, so they would not show a tree that came out late
+against the chip, and the insertion limit alone allows one well over 100 ps later than 1.1's. The flow
+therefore builds the trees to 1.1's depth and delays a tree that comes out early at its root (*Floorplan
+implementation*, section Clock tree).
 
-The six new flops join the six shortest core chains, one a chain, so that the core chains stay within one
-flop of each other. In 1.0 the core chains hold 799 or 800 flops, and the seven chains of 799 deliver their
-pattern inverted. Each new SDFH flop inverts, so the six chains that gain a flop change their output polarity.
-The integration notes give every chain's length and polarity in 1.1.
+Useful skew on an internal register, where it is used, is bounded by that register's hold slack at FF in
+both ``func`` and ``shift`` (a scan input comes from the chain predecessor at the common latency), and by the
+skew and insertion limits, and the stage downstream of a delayed register is timed in the same step. None
+was applied in 1.2, because the routed layout met setup without it.
 
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
+Timing at 0.909 ns
+~~~~~~~~~~~~~~~~~~
 
-The ECO has its own sign-off configuration with the same limits, the outline goal included. Its ``[frozen]``
-table starts from the released final DEF and keeps ports, pins, pin order and outline. Its own goals bound
-the cells added, moved and rerouted from the estimate above: at most 150 cells added, at most 20 moved and
-at most 400 nets rerouted. Equivalence proves the ECO netlist equal to the patched copy's synthesized
-netlist, and the RTL check compares it with the patched RTL.
+The cycle is 43 ps shorter. A first trial on the 1.1 floorplan met setup at every stage (+0.6 ps at
+placement, +5.7 ps after the tree, +25.0 ps after routing, all at SS) with +10.1 ps of hold at FF, but both
+trees came out late against 1.1. The core tree was a level deeper, with its port registers 18.6 ps late at
+SS, and the link tree reached 90 um to a congestion FIFO that the placer had pulled away from its pins. With
+the link strip region and the tree settings of *Floorplan implementation*, the routed layout has +18.5 ps of
+setup at SS and +6.5 ps of hold at FF in the flow's extraction, no overflow and no router violation, and its
+port registers are within +5.6 ps (core) and +4.8 ps (link) of 1.1 at SS and FF. Sign-off's figures come
+from its own run on the 1.2 layout.
+
+Power rises with the clock. The sign-off configuration sets the SRAM floor at 3.14 mW, and the full-rate IR
+cases take a sequence bank at 6.07 mW, which they scale from 5.8 mW by the core period in the design
+description (section Power grid and static IR drop).
+
+Lock and pending items
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off lock holds the folded bench and the 1.2 limits, with the core clock and the crossing bound at
+0.909 ns. The 1.0 RTL, constraints and flow are no longer locked, since the fold and 1.2 change them.
+Releases 1.0 and 1.1 are rebuilt from their own commits (tags ``v1.0`` and ``v1.1``), each with its own copy
+of the limits at 0.952 ns.
+
+``tb/pending`` holds one row ``*`` while the speed grade is in work, so any item may stand open with its
+figure. A target that three different, well-founded attempts miss stays listed with its best figure and
+cause. Release 1.2 then goes out from the best routed database, the README says that it is not signed off at
+1.10 GHz, and 1.1 stays the signed-off 1.05 GHz grade.
 
 .. include:: units/bench.rst

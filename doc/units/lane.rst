@@ -68,7 +68,7 @@ earliest.
      - bank read
    * - ``I+2``
      - candidate registers (16 bits a path), ``req_valid``, ``req_message``, ``req_slot``
-     - entry select by ``group[1:0]``, forwarding, any-valid
+     - entry select by ``group[1:0]``, forwarding, path mask, any-valid
    * - ``I+3``
      - cost registers (12 bits a path)
      - weight product, in-flight term, bias, saturation
@@ -90,7 +90,9 @@ and the winner is the valid path that beats all others. The pointer enters only 
 update loop closes within the cycle before ``I+5``. It moves to the path after the winner on status 0 only.
 
 The sequence request is registered at ``I+2`` only for a route with a valid candidate, so a descriptor with no
-path never takes a number.
+path never takes a number. For a route, the merged valid bit of a path set in ``PATH_MASK`` is cleared before
+the candidate registers and any-valid, so a fully masked route takes no number either. A read of a path entry
+is not masked.
 
 In-flight counting
 ~~~~~~~~~~~~~~~~~~

@@ -231,9 +231,9 @@ takes ``rst_core_n & rst_link_n`` and clears the two ready flops asynchronously.
 During a core reset the write pointer is cleared at the first link edge after the pin falls, and the read
 pointer at the first core edge. The opposite side must then see the cleared pointer through its synchronizer
 before it leaves reset at its second release edge. This holds when ``rst_core_n`` stays low for at least one
-core period plus one link period (2.1 ns). The interface's minimum of four cycles of each clock covers it with
-more than 2 ns to spare. A link reset alone only needs to reach the ready flops' clear, so it relies on no
-length beyond the interface's minimum.
+core period plus one link period (2.02 ns at 0.909 ns, 2.06 ns at 0.952 ns). The interface's minimum of four
+cycles of each clock covers it with more than 2 ns to spare. A link reset alone only needs to reach the ready
+flops' clear, so it relies on no length beyond the interface's minimum.
 
 Status
 ------

@@ -79,8 +79,8 @@ foreach channel [concat $lane0_channels $lane1_channels] {
 # LINK STRIP
 # The congestion FIFO is held in the link strip, west of the middle, beside its pins and the ack FIFO.
 # Left free, the placer pulls it 90 um from the clk_link pin towards both lanes' forwarding compare, and
-# the link tree then needs a level more than 1.1's. Its reads cross into clk_core under a one-period bound
-# with about 270 ps to spare, which the longer wires to lane 0 do not use up.
+# the link tree then needs a level more than 1.1's. Its reads cross into clk_core under a one-period bound,
+# which still leaves over 150 ps with the longer wires to lane 0.
 set link_strip_box [list $path_row_left [expr {$lane1_y + $bank_height + $macro_halo}] \
   [expr {$core_left + $core_width / 2}] $core_top]
 add_region link_strip $link_strip_box $link_strip_cells
