@@ -295,3 +295,7 @@ ci-layout:
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early
 
 .PHONY: ci-function ci-layout
+
+# PROTOCOL MODELS
+# The two Murphi models run outside CI (make model).
+include model/model.mk
