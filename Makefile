@@ -200,7 +200,7 @@ worst-paths: $(LAYOUT)
 # case. The requested pitch must pass. The 50 um case is a comparison, so its verdict is printed and only a
 # run that cannot finish (exit above 1) stops make. SEQ_BANK_LOWEST_MW is the lowest sequence bank power of
 # the whole sign-off run of this layout (power/instances.tsv).
-SEQ_BANK_LOWEST_MW ?= 1.463
+SEQ_BANK_LOWEST_MW ?= 1.534
 
 ir-cases: gds
 	python3 signoff/ir_cases.py $(FLOW_DIR)/6_final.def --lowest-mw $(SEQ_BANK_LOWEST_MW) --out $(BUILD)/signoff_cases
