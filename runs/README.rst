@@ -93,6 +93,38 @@ Runs
      - 0
      - 10,300
 
+   * - 1.2 first trial at 0.909 ns, 1.1 floorplan and flow (``release1_2_closure.rst``)
+     - detailed route
+     - +25.0
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 10,467
+   * - 1.2 with link strip region, 45 ps slew aim, ``BUFx2`` link root delay
+     - final and GDS
+     - +21.5
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - not read
+   * - 1.2 with fast tree buffers only
+     - final and GDS
+     - +15.0
+     - 0
+     - +8.0 (FF)
+     - 1 edge, one track over
+     - 0
+     - not read
+   * - 1.2 with ``BUFx6f`` link root delay (release 1.2 layout)
+     - final and GDS
+     - +18.5 (sign-off +24.1)
+     - 0
+     - +6.5 (FF; sign-off +6.8)
+     - 0
+     - 0
+     - 10,498
 The first placed runs missed the clock inside the sequence unit (about 30 gate levels from the stage-3
 result flags into the queue counters). Setup repair after placement took the worst slack to -24.2 ps, and
 later settings reached +7.2 ps with ideal clocks. With the frozen RTL and the final flow, placement reads
@@ -185,6 +217,22 @@ Sign-off runs
      - PASS each; with the whole run, the windows checked are listed in ``path_mask_eco.rst``
      - ``path_mask_eco.rst``
 
+   * - 1.2 ``--only slack,electrical,clocks`` on the first layout with the settled trees
+     - 6_final, DEF md5 ``cf6f0342...``
+     - all three passed; setup +24.1 ps, hold +6.8 ps
+     - ``release1_2_closure.rst``
+   * - 1.2 whole run at e304f4c
+     - the same DEF
+     - every check passed but record, whose figures were still 1.1's
+     - ``release1_2_closure.rst``
+   * - 1.2 IR cases, every sequence bank at full rate at 1.10 GHz
+     - the same layout, bumps at 32 and 50 um
+     - PASS at 32 um (1.80%), FAIL at 50 um (VSS 3.28%)
+     - ``ir_cases.rst``
+   * - 1.2 ``make signoff`` with ``--record``, from a clean clone of 596ee84
+     - the same DEF, rebuilt byte for byte
+     - SIGNOFF PASS, every own script passed, hand-off written
+     - ``signoff/release1_2_record.txt``, ``signoff.csv``, ``handoff_1_2/``
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'
 mean. Flops and macros together then spanned 60.0 ps at SS, the whole window. With BUFx12f they span
@@ -213,4 +261,6 @@ scale. Other records: ``route_closure.rst`` (router violations at the macro pin 
 (the global route overflow and the density fix), ``worst_paths.rst`` (worst paths by kind and the margin on
 the SRAM views) and ``ir_cases.rst`` (the bump request). ``handoff/`` holds the manifest and the reports of
 the release hand-off, copied from ``build/handoff/arlb/`` of the release run. ``handoff_1_1/`` holds the same for
-release 1.1, from the release run of 1362aab.
+release 1.1, from the release run of 1362aab, and ``handoff_1_2/`` for release 1.2. ``routed_1_2.png`` and
+``routed_1_2_small.png`` are the routed 1.2 layout. ``fold.rst`` records the fold of 1.1 into the sources, and
+``release1_2_closure.rst`` the runs that closed 1.2.

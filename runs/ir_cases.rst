@@ -62,7 +62,7 @@ bank. We therefore keep the request at 32 um.
 Release 1.1
 -----------
 
-``make path-mask-ir-cases`` repeats both cases on the 1.1 ECO layout (DEF md5
+At 1362aab, ``make path-mask-ir-cases`` repeated both cases on the 1.1 ECO layout (DEF md5
 ``c03d7e5c8ac966c5863e69a58d0ba2e2``) with ``signoff/arlb_path_mask.toml``. The lowest sequence bank of the
 1.1 whole run draws 1.469 mW in its workload power report, so each bank gets 4.331 mW on top and every bank
 again draws at least 5.8 mW. The layout, grid and bump sites are those of 1.0, and the results stay within
@@ -102,3 +102,46 @@ again draws at least 5.8 mW. The layout, grid and bump sites are those of 1.0, a
 
 The requested 32 um pitch passes on 1.1 with 1.4 points left on VDD, and the 50 um comparison fails at the
 same bank as on 1.0. The bump request stays at 32 um.
+
+Release 1.2
+-----------
+
+``make ir-cases`` on the 1.2 layout (DEF md5 ``cf6f034250101b9c12e5693465d8bc52``) at 1.10 GHz. A sequence
+bank at full rate draws 5.8 mW x 0.952 / 0.909 = 6.07 mW, since the energy of an access does not change with
+the clock. The lowest sequence bank of the 1.2 whole run draws 1.534 mW in its workload power report, so
+each bank gets 4.541 mW on top. The grid and the bump sites are those of 1.1, and the sign-off configuration
+counts every SRAM at 3.14 mW or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bump sites (VDD, VSS)
+     - VDD drop
+     - VSS drop
+     - Verdict
+   * - workload, 32 um (1.2 sign-off run, 87.6 mW)
+     - 30, 24
+     - 1.34%, 9.35 mV at ``clkbuf_leaf_71_clk_core`` (199.4, 58.1)
+     - 0.87%, 6.08 mV
+     - pass
+   * - every bank at full rate, 32 um
+     - 30, 24
+     - 1.80%, 12.6 mV at ``clkbuf_leaf_71_clk_core`` (199.4, 58.1)
+     - 1.05%, 7.36 mV at ``u_seq.g_bank[4]`` (193.5, 17.7)
+     - pass
+   * - every bank at full rate, 50 um
+     - 12, 12
+     - 2.18%, 15.2 mV at ``clkbuf_leaf_71_clk_core`` (199.4, 58.1)
+     - 3.28%, 22.9 mV at ``u_seq.g_bank[4]`` (193.5, 17.7)
+     - fail
+
+.. code-block:: text
+
+   signoff run build/signoff_cases/arlb_full32.toml --only ir -j 3 --out build/signoff/ir_full32
+   PASS  ir           2 of 2 items passed, 1240 s
+   signoff run build/signoff_cases/arlb_full50.toml --only ir -j 3 --out build/signoff/ir_full50
+   FAIL  ir           1 of 2 items passed
+
+The 1.1 bump sites hold the block at 1.10 GHz with 1.2 points of margin on the bound. The 50 um case fails as
+before, so the 32 um request stands unchanged.

@@ -116,3 +116,35 @@ at FF, no overflow and no router violation, 67.2% RVT. ``make checks check-floor
 check-faults`` pass on it: scan shift through all 17 chains (core chains 799 to 800 flops), the clock report
 at SS and FF, the Vt mix and the GDS check, equivalence of the final netlist with the RTL, the pin tables
 equal to 1.1's, and every planted fault caught.
+
+Sign-off
+--------
+
+The whole sign-off run on this layout at e304f4c passed 28 checks and failed only ``record``, whose figures
+were still those of 1.1 (period 0.952 ns, bench cycles, cell area, power, wire length):
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   FAIL  record       12 of 18 items passed
+   figures: ... period_ns=0.909 setup_slack_ns=0.024095 hold_slack_ns=0.006838 power_mw=87.551 ...
+
+The worst paths by kind with sign-off's parasitics (``make worst-paths``):
+
+.. code-block:: text
+
+   SETUP SS  clk_core to clk_core, flop to flop     27.7 ps  u_seq.g_bank[0].p2_hit2 -> p2_distance_high_zero
+             inputs to registers                    53.6 ps  desc_valid[0] -> u_intake.entry[721]
+             registers to outputs                  100.4 ps  u_pair_queue.g_skid[1].head_data[96] -> dec_data[256]
+             from a macro output                    24.0 ps  u_seq.g_bank[2].u_ram.u_macro/rdata_out[0] -> p2_distance_high_zero
+             into a macro input                     30.2 ps  u_seq.g_bank[2].p2_hit1 -> u_macro/wdata_in[54]
+             clk_link to clk_core crossings        179.4 ps  u_cong_fifo.words[2][12] -> u_cong_fifo.rd_gray[2]
+   HOLD FF   clk_core to clk_core, flop to flop      8.7 ps  u_seq.g_bank[5].queue[2][6] -> g_bank[4].queue[3][3]/SI
+             inputs to registers                     6.1 ps  scan_in[14] -> u_seq.g_bank[0].p4_word[32]/SI
+             into a macro input                     12.2 ps  u_table_writer.read_words[4][36] -> g_lane[1].g_bank[4] wd_in[36]
+
+Sign-off's worst hold at FF is +6.8 ps on the same ``scan_in[14]`` path (the own session takes the input's
+reference arrival slightly differently, as ``worst_paths.rst`` explains), against +9.1 ps in 1.1. The
+worst setup path starts at a sequence bank's read data, timed with the typical SRAM view and a 10% derate,
+so it is an estimate. What was not run on this layout: further DRC seeds (``make drc-windows``) and the
+mutant draws with seeds 2 and 3.
