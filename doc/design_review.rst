@@ -296,7 +296,8 @@ below was taken into the plan.
      - Each miss stays in ``tb/pending`` with its best figure and cause. Release 1.2 goes out from the best
        routed database, the README says that it is not signed off at 1.10 GHz, and 1.1 stays the signed-off
        1.05 GHz grade.
-     - the README's release table and status at the 1.2 release commit, and ``tb/pending`` at that commit
+     - the README's release table and status at the 1.2 release commit, and ``tb/pending`` at that commit.
+       1.2 met every target, so no miss is listed and the row ``*`` covers nothing.
    * - G2
      - Folding the path mask edits the 1.0 ``rtl/``, ``constraints/`` and ``flow/``, which the lock held, and
        the folded bench differs from one locked before the fold. The lock check fails on the first landing.
@@ -313,8 +314,9 @@ below was taken into the plan.
        registers take no useful skew.
      - the clock script's comparison of the port register mean and the budget reference with 1.1 at SS and FF
        (``make check-clock``) on the 1.2 layout, and its planted fault ``clock_port_arrival`` in
-       ``tests/check_faults.sh``, a 1.1 reference 20 ps early that must fail (routed trial of b7f2476: port
-       registers +5.6 ps on ``clk_core`` and +4.8 ps on ``clk_link`` at most)
+       ``tests/check_faults.sh``, a 1.1 reference 20 ps early that must fail. On the 1.2 layout the port
+       registers are +5.6 ps (``clk_core``, SS) and +4.8 ps (``clk_link``, FF) from 1.1 at most, and sign-off's
+       reference +3.0 and +4.9 ps (``make signoff`` at 596ee84, ``runs/release1_2_closure.rst``)
    * - G4
      - Delaying the cost registers by 13 ps for setup takes the 9.1 ps hold margin at FF, above all on shift
        paths whose scan input comes from a chain predecessor at the common latency, and moves the setup
@@ -322,12 +324,14 @@ below was taken into the plan.
      - major
      - Useful skew on a register is bounded by its hold slack at FF in ``func`` and ``shift``, and the stage
        downstream of a delayed register is timed in the same step.
-     - sign-off hold at FF in ``func`` and ``shift`` on the 1.2 layout. No useful skew was applied in 1.2,
-       because the routed layout met setup without it, so the bound was not exercised.
+     - sign-off hold at FF in ``func`` and ``shift`` on the 1.2 layout: +6.8 ps in both (``make signoff`` at
+       596ee84). No useful skew was applied in 1.2, because the routed layout met setup without it, so the
+       bound was not exercised.
    * - G5
      - The bump sites were sized with 3 mW per SRAM, the full read rate at 1.05 GHz. At 1.10 GHz the floor is
        3.14 mW.
      - minor
      - Power and IR are run at 1.10 GHz with a 3.14 mW floor on the same bump sites, and the full-rate IR
        cases scale a sequence bank's power to the core period.
-     - sign-off ir at the 3.14 mW floor and the full-rate IR cases (``make ir-cases``) on the 1.2 layout
+     - sign-off ir at the 3.14 mW floor on the 1.2 layout: 1.34% on VDD; the full-rate IR cases (``make
+       ir-cases``): 1.80% at 32 um, and 3.28% at 50 um, which fails as in 1.1 (``runs/ir_cases.rst``)

@@ -822,8 +822,9 @@ trees came out late against 1.1. The core tree was a level deeper, with its port
 SS, and the link tree reached 90 um to a congestion FIFO that the placer had pulled away from its pins. With
 the link strip region and the tree settings of *Floorplan implementation*, the routed layout has +18.5 ps of
 setup at SS and +6.5 ps of hold at FF in the flow's extraction, no overflow and no router violation, and its
-port registers are within +5.6 ps (core) and +4.8 ps (link) of 1.1 at SS and FF. Sign-off's figures come
-from its own run on the 1.2 layout.
+port registers are within +5.6 ps (core) and +4.8 ps (link) of 1.1 at SS and FF. Sign-off's whole run on
+that layout gives +24.1 ps of setup at SS and +6.8 ps of hold at FF, and passes (``make signoff`` at 596ee84,
+``runs/release1_2_closure.rst``).
 
 Power rises with the clock. The sign-off configuration sets the SRAM floor at 3.14 mW, and the full-rate IR
 cases take a sequence bank at 6.07 mW, which they scale from 5.8 mW by the core period in the design
