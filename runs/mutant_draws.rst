@@ -305,3 +305,33 @@ What survives now
 Over the nine draws with the new bench, seven sites survive: 26, 32 and 111 of the sign-off draw, 10 of
 seed 2, and 101, 102 and 104 of seed 3, the same on both releases and at both periods. Each is listed
 in the README and the testbench notes with its reason.
+
+Release 1.2
+-----------
+
+The same three draws on the folded tree at its own period of 0.909 ns: sign-off's draw in the whole runs of
+the 1.2 layout, and seeds 2 and 3 by ``make mutant-draws DRAWS="2 3"`` at 0082713.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - sign-off
+     - 28 of 30
+     - 19 of 20
+     - 26 (``arlb_cdc_fifo.sv:65``), 32 (``arlb_lane.sv:262``), 111 (``arlb_seq.sv:413``)
+   * - seed 2
+     - 29 of 30
+     - 20 of 20
+     - 10 (``arlb_sync.sv:12``)
+   * - seed 3
+     - 30 of 30
+     - 17 of 20
+     - 101 (``arlb_reset_sync.sv:11``), 102 (``arlb_lane.sv:89``), 104 (``arlb_lane.sv:103``)
+
+The survivors are the seven sites above. The lane's line numbers moved by the path mask's lines, which the
+fold put into ``rtl/arlb_lane.sv`` (``arlb_lane.sv:249``, ``:88`` and ``:102`` in the 1.0 file). No
+survivor is new, so no new trace was made. The bench is locked for this release, so no test was added.

@@ -146,5 +146,4 @@ The worst paths by kind with sign-off's parasitics (``make worst-paths``):
 Sign-off's worst hold at FF is +6.8 ps on the same ``scan_in[14]`` path (the own session takes the input's
 reference arrival slightly differently, as ``worst_paths.rst`` explains), against +9.1 ps in 1.1. The
 worst setup path starts at a sequence bank's read data, timed with the typical SRAM view and a 10% derate,
-so it is an estimate. What was not run on this layout: further DRC seeds (``make drc-windows``) and the
-mutant draws with seeds 2 and 3.
+so it is an estimate. What was not run on this layout: further DRC seeds (``make drc-windows``).
