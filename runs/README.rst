@@ -233,6 +233,10 @@ Sign-off runs
      - the same DEF, rebuilt byte for byte
      - SIGNOFF PASS, every own script passed, hand-off written
      - ``signoff/release1_2_record.txt``, ``signoff.csv``, ``handoff_1_2/``
+   * - 1.2 ``make signoff`` with the release bars, from a clean clone of 0082713 (release 1.2, tag ``v1.2``)
+     - the same DEF
+     - SIGNOFF PASS (28 checks, record within bounds), every own script passed, hand-off written
+     - ``signoff/release1_2_release.txt``, ``handoff_1_2/``
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'
 mean. Flops and macros together then spanned 60.0 ps at SS, the whole window. With BUFx12f they span
