@@ -14,6 +14,7 @@
     "rtl/arlb_lane.sv",
     "rtl/arlb_pair_queue.sv",
     "rtl/arlb_inflight.sv",
+    "rtl/arlb_metal_revision.sv",
     "rtl/arlb_config.sv",
     "rtl/arlb_seq_ram.sv",
     "rtl/arlb_seq.sv",

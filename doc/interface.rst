@@ -345,6 +345,11 @@ writes.
      - 0
      - ``[5:0]`` bit ``p`` set: path ``p`` is not chosen, in either lane and for any group, for a route
        descriptor accepted after the write
+   * - ``0x0000F``
+     - ``REVISION``
+     - ro
+     - ``0x00001300``
+     - ``[15:8]`` base revision (``0x13``), ``[7:0]`` metal revision (0)
    * - ``0x00010`` + p
      - ``INFLIGHT[p]``
      - ro
@@ -402,6 +407,11 @@ Statistics counters are 32 bits and wrap. Every write to a path entry writes the
 of it leaves with status 5. The mask never changes the tables, so a path-entry read returns the stored entry
 of a masked path, its valid bit included, and the in-flight counter of a masked path goes on adding and
 crediting.
+
+``REVISION`` is new in release 1.3. A read leaves with status 3 and a write with status 5, as for the other
+read-only registers. In releases 1.0 to 1.2 the address is undefined, and both leave with status 5. The base
+revision changes with every release that needs new masks. The metal revision starts at 0 in each base and
+counts the metal-only changes made on it, so release 1.3.1 reads ``0x00001301``.
 
 Ordering and timing rules
 -------------------------

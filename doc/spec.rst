@@ -843,4 +843,53 @@ figure. A target that three different, well-founded attempts miss stays listed w
 cause. Release 1.2 then goes out from the best routed database, the README says that it is not signed off at
 1.10 GHz, and 1.1 stays the signed-off 1.05 GHz grade.
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 block with what a metal-only fix needs built into its base layers: spare cells, and a
+revision register whose low byte is set in the wiring. Release 1.3.1 is the first metal-only change on the
+routed 1.3 database. Both are drop-ins for 1.2, with the same outline, pins, pin order, scan ports, chain
+count, clock arrival at the port registers within 10 ps of 1.1's, ``clk_core`` at 0.909 ns at SS, and every
+other target of 1.2.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` (``0x0000F``, read-only) holds the base revision in ``[15:8]`` (``0x13``) and the metal revision
+in ``[7:0]`` (0 in 1.3, 1 in 1.3.1). A read leaves with status 3 and a write with status 5. The base revision
+is a constant of the RTL. Each metal revision bit has a tie-high and a tie-low cell side by side near the
+configuration read mux, and its net is joined to one of them. A bit is therefore changed in the wiring alone.
+
+Spare cells
+~~~~~~~~~~~
+
+The base holds clusters of spare cells, all RVT, inserted after global placement and legalized with the
+design. A cluster holds inverters, NAND2, NOR2, AOI21, OAI21, AOI22, XOR2, AND2, OR2, a buffer, one scan
+flip-flop (``SDFHx1``) and a tie-high and a tie-low cell. Spare inputs are tied low, outputs are open, and the
+flip-flop's clock, data, scan input and scan enable are tied low, so that it is no sink of the clock tree and
+is on no scan chain. Every standard cell of the core lies within 30 um (x plus y) of a cluster. The mix, the
+sites and the count are derived in the floorplan notes (section Spare cells).
+
+Metal-only change (1.3.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SWEEP_INTERVAL`` counts core cycles, so its reset value of 256 gives 232.7 ns between sweep steps at
+1.10 GHz, against 243.7 ns at 1.05 GHz. In 1.3.1 the reset value is 268 (``0x010C``, 243.6 ns at 0.909 ns),
+so that a block whose firmware never writes the register ages its entries at the 1.05 GHz rate. The metal
+revision becomes 1. Nothing else in the function changes.
+
+The change uses spare cells only. No cell is added, removed, moved or resized, and the wiring changes only
+on M2 to M4 and V1 to V3. M1, M5 to M9, V4 to V8 and every base layer, fill included, stay as in 1.3.
+
+Open items
+~~~~~~~~~~
+
+- Lanes 0 and 1 take a pair in the same cycle, and neither sees the other's decision. Both pointers are 0
+  after reset and each moves to the path after its winner, so on a tie shared by both descriptors both take
+  the same path, and the pointers stay equal while the winners agree. After a core reset the tie is between
+  the two minimal paths, so a cold start sends each pair down one path. A reset offset of one pointer does
+  not cure it. A cure (lane 1 taking the first tied path downwards from the shared pointer's previous path)
+  changes the one-cycle pointer loop across both lanes, which is an RTL change for a later base and no
+  metal fix.
+
 .. include:: units/bench.rst

@@ -57,16 +57,25 @@ module arlb_config
   logic [5:0] offset;
   logic       in_inflight;
   logic       in_stat;
+  logic       in_revision;
 
   assign low_page      = head_address[19:6] == '0;
   assign offset        = head_address[5:0];
   assign head_writable = low_page && offset[5:4] == 2'd0 && (offset[3:2] != 2'd3 || offset[1:0] == 2'd0);
   assign in_inflight   = low_page && offset[5:3] == 3'd2 && offset[2:0] < 3'(PATHS);
   assign in_stat       = low_page && offset[5:3] == 3'd4;
-  assign head_register = head_writable || in_inflight || in_stat;
+  assign in_revision   = low_page && offset == A_REVISION[5:0];
+  assign head_register = head_writable || in_inflight || in_stat || in_revision;
   assign head_entry    = head_address[19:16] == A_ENTRY_SPACE
                       && head_address[15:13] == 3'd0
                       && head_address[12:10] < 3'(PATHS);
+
+  // REVISION
+  logic [7:0] metal_revision;
+
+  arlb_metal_revision #(.VALUE(METAL_REVISION)) u_metal_revision (
+    .revision (metal_revision)
+  );
 
   // READ MUX
   always_comb begin
@@ -79,6 +88,8 @@ module arlb_config
       end
     end else if (in_stat) begin
       head_read_data = stat[offset[2:0]];
+    end else if (in_revision) begin
+      head_read_data[15:0] = {BASE_REVISION, metal_revision};
     end else if (head_writable) begin
       case (offset[3:2])
         2'd0: begin

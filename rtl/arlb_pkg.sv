@@ -34,9 +34,14 @@ package arlb_pkg;
   localparam logic [19:0] A_WEIGHT         = 20'h00004;   // + class
   localparam logic [19:0] A_BIAS           = 20'h00008;   // + class
   localparam logic [19:0] A_INFLIGHT       = 20'h00010;   // + path
+  localparam logic [19:0] A_REVISION       = 20'h0000F;
   localparam logic [19:0] A_STAT           = 20'h00020;   // + counter
   localparam int          STAT_COUNT       = 8;
   localparam logic [3:0]  A_ENTRY_SPACE    = 4'h1;        // address[19:16]
+
+  // REVISION
+  localparam logic [7:0]  BASE_REVISION    = 8'h13;
+  localparam logic [7:0]  METAL_REVISION   = 8'h00;       // wiring of the tie pairs
 
   // Path entry, 16 bits
   typedef struct packed {
