@@ -12,10 +12,10 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 
 FUNC_SDC    := constraints/arlb_func.sdc constraints/arlb_crossings.sdc
 FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/lib/floorplan.tcl flow/lib/clock.tcl \
-               flow/lib/vt.tcl flow/lib/eco.tcl $(TECH) $(FUNC_SDC)
+               flow/lib/vt.tcl flow/lib/eco.tcl flow/lib/spares.tcl $(TECH) $(FUNC_SDC)
 
 .PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
-        routed-picture views checks check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean \
+        routed-picture views checks check-final-floorplan check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean \
         pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases
 
 all: place picture check-floorplan
@@ -117,7 +117,7 @@ gds: eco
 # PICTURE AND CHECKS
 picture: place
 	@$(STAGE) $(FLOW_DIR)/picture.stamp $(FLOW_DIR)/picture.log \
-	  -i flow/arlb/picture.tcl $(TECH) $(FLOW_DIR)/3_place.def -o $(FLOW_DIR)/placed.png \
+	  -i flow/arlb/picture.tcl $(TECH) $(FLOW_DIR)/3_place.def -o $(FLOW_DIR)/placed.png $(FLOW_DIR)/spares.png \
 	  -- env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=3_place openroad -no_init -no_splash -gui -exit flow/arlb/picture.tcl
 
 routed-picture: gds
@@ -138,7 +138,7 @@ LAYOUT_DEF ?= $(basename $(LAYOUT)).def
 LAYOUT_NET := $(CHECKS)/netlist/$(notdir $(basename $(LAYOUT))).v
 GDS        ?= $(FLOW_DIR)/6_final.gds
 
-checks: check-scan check-clock check-vt check-gds equiv-layout
+checks: check-final-floorplan check-scan check-clock check-vt check-gds equiv-layout
 
 $(LAYOUT_NET): $(LAYOUT)
 	mkdir -p $(CHECKS)/netlist
@@ -158,6 +158,10 @@ check-clock: $(LAYOUT)
 
 check-vt: $(LAYOUT)
 	scripts/vt_mix $(LAYOUT_DEF)
+
+# The floorplan and scan check again, on the final layout, where the spares must stand as placed.
+check-final-floorplan: $(LAYOUT)
+	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(LAYOUT_DEF) $(FLOW_DIR)/3_place.def
 
 check-gds: $(GDS)
 	$(PYTHON_EXE) scripts/gds_slvt $(GDS)

@@ -255,6 +255,160 @@ After global placement the flops of each clock are cut into chains: sixteen bala
 ``scan_out[16]``). The flops are sorted into vertical bands of equal count, and each band is walked
 from south to north. ``SDFH`` has only QN, so every chain inverts at each flop.
 
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a later fix can be made in the wiring alone. We place them in
+clusters of 20 RVT cells, with the site of every cluster given by a rule on the floorplan, not by typed
+coordinates. The cells are named ``spare_<cluster>_<kind>_<n>`` (``spare_band3_nand2_1``), and each
+cluster has its own tie net ``spare_<cluster>_low``, so that an ECO finds them by pattern.
+
+Cluster
+~~~~~~~
+
+Each function comes in the size that synthesis uses most in this netlist. None is below x1, because the
+dont-use list keeps the xp sizes out of synthesis and repair, and a spare should time like the cells it
+joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Reason
+   * - ``INVx1``, ``INVx2``
+     - 3, 1
+     - inverting a signal is the most common fix, and the x2 drives a longer wire
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3, 2
+     - any small function can be built from them
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - a gated enable or a two-way select in one cell
+   * - ``XOR2x2``
+     - 1
+     - the XOR that synthesis uses most, and smaller than ``XOR2x1`` in this library (0.594 against 0.648 um)
+   * - ``AND2x2``, ``OR2x2``
+     - 1 each
+     - the smallest allowed size of each
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - a hold fix or a repeater
+   * - ``SDFHx1``
+     - 1
+     - a register added later must be able to join a scan chain, and no metal change can turn a plain flop
+       into a scan flop
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the tie-low cell holds every input of the cluster, and the tie-high cell is there for a fix that needs
+       a constant 1
+
+A cluster takes 7.29 um of row (1.97 um2) and has 36 inputs on its tie net. Every input is tied low,
+including the flop's D, SI, SE and CLK, and every output is open. The gates and the tie net are
+``dont_touch``. The flop is not, because the tree builder stops on a ``dont_touch`` flop (ODB-0370). With its
+clock tied low it is no sink of the tree and starts no timed path, so repair leaves it alone.
+
+Sites
+~~~~~
+
+Every standard cell of the function must lie within 30 um (x plus y) of a full cluster. We measure from the
+centre of the cell to the centre of the cluster, which is the mean of the centres of its 20 cells. A plain
+grid at that pitch does not fit this floorplan, because a 7 by 6 grid (29.2 by 26.2 um) puts 22 of its 42
+sites on macros or their halos.
+
+The clusters are therefore placed by region. The regions are the open parts of the core, found from the
+macro boxes and the halo:
+
+- the intake strip, west of the path rows, over the full core height,
+- the band between the two bank rows, from the intake strip to the sequence columns,
+- the six pair channels, over the height of their banks,
+- the sequence channel, up to one halo above the sequence columns,
+- the link strip, from the intake strip to the east core edge and from one halo above the lower of lane 1's
+  banks and the sequence columns to the north core edge,
+- the output strip, east of the sequence columns.
+
+A region of width w and length L gets k lines of n sites along its length, each site in the middle of its
+share. The farthest point of the region is then w/(2k) + L/(2n) from a site. The flow takes the fewest
+k times n for which that is at most 27 um (``spare_reach`` in ``flow/arlb/setup.tcl``), so that legalization
+has 3 um of the rule. A reach of 26 um would give 40 clusters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Lines x sites
+     - Farthest point (um)
+     - Clusters
+   * - intake strip
+     - 22.50 x 157.41
+     - 1 x 5
+     - 26.99
+     - 5
+   * - band between the rows
+     - 137.26 x 59.09
+     - 2 x 6
+     - 26.21
+     - 12
+   * - pair channels
+     - 7.99 x 42.00 each
+     - 1 x 1
+     - 25.00
+     - 6
+   * - sequence channel
+     - 16.85 x 141.98
+     - 1 x 4
+     - 26.17
+     - 4
+   * - link strip
+     - 182.16 x 15.43
+     - 1 x 5
+     - 25.93
+     - 5
+   * - output strip
+     - 7.02 x 141.98
+     - 1 x 4
+     - 21.26
+     - 4
+
+That gives 36 clusters and 720 cells (70.9 um2), which is 1.1% of the 63,640 cells of the function and 0.7%
+of the cell area. In the run of this layout the farthest cell of the function was 27.10 um from a cluster
+after placement and 26.83 um in the final layout, and no spare was more than 4.4 um from its cluster's
+centre.
+
+Placement
+~~~~~~~~~
+
+The clusters are inserted after global placement and scan stitching, so that no spare flop is on a chain.
+Each cluster is set down as two rows of cells centred on its site, and the detailed placement of the
+placement stage legalizes it with the design. The spares are then fixed (FIRM), so that every later
+legalization works around them. The Vt swap does not touch them, since they are RVT already, and fill
+only takes the gaps.
+
+- Legalization keeps other cells out of a placement region, so the clusters whose sites lie in the link
+  strip region join its group. Left out, they were pushed into the pair channels below, and the cells at
+  the north edge ended up 32.9 um from a cluster.
+- The tree builder keeps its cells clear of fixed cells. With the clusters fixed, the core tree took a level
+  more than 1.1's (seven to eight buffers). The clock stage therefore releases the spares for the build and
+  puts them back, fixed, before it legalizes, because the builder's own legalization moves a few of them
+  (7 cells by 0.27 um in our run).
+
+Metal revision ties
+~~~~~~~~~~~~~~~~~~~
+
+Each of the eight metal revision bits has a tie-high and a tie-low cell
+(``u_config.u_metal_revision.g_bit[*].u_high`` and ``.u_low``), which synthesis keeps. After global placement
+each pair is placed side by side in a free span at the cell that reads its bit in the configuration read
+mux, and fixed before legalization. Both cells and their nets are ``dont_touch``. In our run the pairs lie
+near (45, 68) um, within 0.7 um of the cells they feed.
+
+Cell figures
+~~~~~~~~~~~~
+
+The stage reports and ``scripts/vt_mix`` give the spares apart from the cells of the function. The RVT share
+and the Vt swap count the function's cells only, so the 720 RVT spares do not help the share.
+
 Checks
 ------
 
@@ -268,7 +422,16 @@ fails on any of these:
 - a pin on another edge or out of the order of the pin order file, or a port that it does not list,
 - a signal layer above M7, or a supply mesh without M8 and M9,
 - a plain flop outside the exclusions, a chain that does not run from its ``scan_in`` to its
-  ``scan_out``, core chains that differ by more than one flop, or a scan flop on no chain.
+  ``scan_out``, core chains that differ by more than one flop, or a scan flop other than a spare on no chain,
+- a count of spare clusters other than 36, a cluster without the whole mix, a spare that is not RVT, a spare
+  input not tied to a tie cell of its own cluster, a spare output that drives anything, or a spare more than
+  6 um from its cluster's centre,
+- a cell of the function more than 30 um (x plus y) from the centre of a full cluster,
+- a metal revision pair whose cells do not abut in one row, or that lies more than 10 um from the cell that
+  it feeds.
+
+``make check-final-floorplan`` runs the same check on the final DEF, and there it also fails on any spare or
+revision tie cell that is not where the placed DEF has it.
 
 The check was run on copies of the placed DEF with one fault each, and failed on every copy with the
 line below among others. ``make check-faults`` (``tests/check_faults.sh``) makes the same copies under
@@ -288,3 +451,5 @@ line below among others. ``make check-faults`` (``tests/check_faults.sh``) makes
      - ``FAIL pins on the sides of the pin order: desc_valid[0]``
    * - SI of ``u_pair_queue.slot_status[2][0]`` taken off its net
      - ``FAIL chain 9 runs from scan_in to scan_out through 458 flops``
+   * - the first spare cluster taken out
+     - ``FAIL 35 spare clusters, 36 expected``

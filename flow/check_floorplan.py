@@ -18,6 +18,14 @@ TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
 CORE_CHAINS = 16
 LINK_CHAINS = 1
+SPARE_CLUSTERS = 36
+SPARE_REACH = 30.0              # um, x plus y, from a cell's centre to a cluster's centre
+SPARE_SPREAD = 6.0              # um, x plus y, from a spare's centre to its cluster's centre
+REVISION_REACH = 10.0           # um, x plus y, from a revision tie pair to the cell it feeds
+SPARE = re.compile(r"^spare_([a-z]+\d*)_([a-z0-9]+)_(\d+)$")
+REVISION_LOW = re.compile(r"^u_config\.u_metal_revision\.g_bit\[(\d+)\]\.u_low$")
+REVISION_TIE = re.compile(r"^u_config\.u_metal_revision\.g_bit\[(\d+)\]\.u_(low|high)$")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 SETUP = "flow/arlb/setup.tcl"
 PIN_ORDER = "flow/arlb/pin_order.tcl"
@@ -60,6 +68,25 @@ def read_lef_sizes(paths):
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_pins(paths):
+    pins = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name, pin = words[1], None
+                pins[name] = {}
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and len(words) >= 2 and words[0] == "DIRECTION":
+                pins[name][pin] = words[1]
+            elif name and pin and len(words) >= 2 and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                pins[name].pop(pin, None)
+                pin = None
+    return pins
 
 
 # DEF
@@ -108,6 +135,7 @@ class Def:
         section = self.section(text, "NETS")
         for match in re.finditer(r"-\s+(\S+)(.*?);", section, re.S):
             name, rest = match.groups()
+            rest = rest.split("+", 1)[0]
             pins = [(self.unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", rest)]
             self.nets[self.unescape(name)] = pins
 
@@ -140,8 +168,8 @@ def near(a, b, tolerance=0.01):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF")
+    if len(sys.argv) not in (3, 4):
+        raise SystemExit("usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [EARLIER_PLACED_DEF]")
     settings = tcl_settings(SETUP)
     lists = tcl_lists(TECH)
     sizes = read_lef_sizes(lists["cell_lefs"] + lists["macro_lefs"])
@@ -298,12 +326,140 @@ def main():
     # SCAN
     excluded = settings["scan_excluded"].strip("{}").split()
     masters = {name: master for name, (master, _) in placed.components.items()}
-    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH")}
+    scan_flops = {name for name, master in masters.items() if master.startswith("SDFH") and not SPARE.match(name)}
     plain = [name for name, master in masters.items()
              if master.startswith("DFFHQN") and not any(fnmatch.fnmatch(name, pattern) for pattern in excluded)]
     check(scan_flops and not plain, "scan flops swapped (%d scan, %d plain flops left outside the exclusions)"
           % (len(scan_flops), len(plain)))
     trace_chains(placed, masters, scan_flops)
+
+    # SPARE CELLS
+    check_spares(placed, sizes, read_lef_pins(lists["cell_lefs"]), settings, macro_masters)
+    if len(sys.argv) == 4:
+        earlier = Def(sys.argv[3])
+        kept = [name for name in earlier.components if SPARE.match(name) or REVISION_TIE.match(name)]
+        moved = [name for name in kept if placed.components.get(name) != earlier.components[name]]
+        check(kept and not moved, "%d spare and revision tie cells as placed in %s%s"
+              % (len(kept), sys.argv[3], ": not " + " ".join(sorted(moved)[:4]) if moved else ""))
+
+
+# SPARE CELLS
+def centre(design, sizes, name):
+    master, (x, y, _) = design.components[name]
+    width, height = sizes[master]
+    return (x + width / 2, y + height / 2)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def check_spares(design, sizes, lef_pins, settings, macro_masters):
+    words = settings["spare_mix"].strip("{}").split()
+    mix = {"%s_ASAP7_75t_R" % size: int(count) for size, count in zip(words[::2], words[1::2])}
+    clusters = defaultdict(dict)
+    for name, (master, location) in design.components.items():
+        match = SPARE.match(name)
+        if match and location is not None:
+            clusters[match.group(1)][name] = master
+    check(len(clusters) == SPARE_CLUSTERS, "%d spare clusters, %d expected" % (len(clusters), SPARE_CLUSTERS))
+    spares = {name: master for cells in clusters.values() for name, master in cells.items()}
+
+    wrong_mix = []
+    for cluster, cells in sorted(clusters.items()):
+        counts = defaultdict(int)
+        for master in cells.values():
+            counts[master] += 1
+        if counts != mix:
+            wrong_mix.append(cluster)
+    check(clusters and not wrong_mix, "every spare cluster holds the mix of %d cells%s"
+          % (sum(mix.values()), ": not " + " ".join(wrong_mix[:6]) if wrong_mix else ""))
+    other_vt = [name for name, master in spares.items() if not master.endswith("_ASAP7_75t_R")]
+    check(spares and not other_vt, "every spare cell RVT (%d cells)%s"
+          % (len(spares), ": not " + " ".join(sorted(other_vt)[:4]) if other_vt else ""))
+
+    # Ties and open outputs
+    pins_of = defaultdict(dict)
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            if inst in spares:
+                pins_of[inst][pin] = net
+    drivers = {}
+    for net, pins in design.nets.items():
+        for inst, pin in pins:
+            if inst in spares and lef_pins.get(spares[inst], {}).get(pin) == "OUTPUT":
+                drivers[net] = inst
+    untied = []
+    driven = []
+    for name, master in sorted(spares.items()):
+        cluster = SPARE.match(name).group(1)
+        for pin, direction in lef_pins.get(master, {}).items():
+            net = pins_of[name].get(pin)
+            if direction == "INPUT":
+                tie = drivers.get(net)
+                if not tie or not spares[tie].startswith(("TIELO", "TIEHI")) or SPARE.match(tie).group(1) != cluster:
+                    untied.append("%s/%s" % (name, pin))
+            elif direction == "OUTPUT" and net is not None:
+                loads = [item for item in design.nets[net] if item != (name, pin)]
+                tie_loads = master.startswith("TIE") and all(
+                    inst in spares and SPARE.match(inst).group(1) == cluster for inst, _ in loads)
+                if loads and not tie_loads:
+                    driven.append("%s/%s" % (name, pin))
+    check(spares and not untied, "every spare input tied in its own cluster%s"
+          % (": not " + " ".join(untied[:4]) if untied else ""))
+    check(spares and not driven, "every spare output open%s" % (": not " + " ".join(driven[:4]) if driven else ""))
+
+    # Distance from the cells of the function
+    centres = {}
+    spread = []
+    for cluster, cells in clusters.items():
+        points = [centre(design, sizes, name) for name in cells]
+        middle = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        if cluster not in wrong_mix:
+            centres[cluster] = middle
+        if max(distance(point, middle) for point in points) > SPARE_SPREAD:
+            spread.append(cluster)
+    check(clusters and not spread, "every spare within %.0f um of its cluster centre%s"
+          % (SPARE_SPREAD, ": not in " + " ".join(sorted(spread)[:6]) if spread else ""))
+    worst = (0.0, None)
+    count = 0
+    for name, (master, location) in design.components.items():
+        if location is None or master in macro_masters or master.startswith(PHYSICAL) or name in spares:
+            continue
+        count += 1
+        point = centre(design, sizes, name)
+        nearest = min((distance(point, middle) for middle in centres.values()), default=float("inf"))
+        if nearest > worst[0]:
+            worst = (nearest, name)
+    check(centres and worst[0] <= SPARE_REACH, "every one of %d cells within %.0f um of a full spare cluster "
+          "(farthest %.2f um, %s)" % (count, SPARE_REACH, worst[0], worst[1]))
+
+    # Metal revision tie pairs
+    pairs = {}
+    for name in design.components:
+        match = REVISION_LOW.match(name)
+        if match:
+            pairs[int(match.group(1))] = (name, name[:-len("u_low")] + "u_high")
+    apart = []
+    far = []
+    for bit, (low, high) in sorted(pairs.items()):
+        if high not in design.components or design.components[low][1] is None or design.components[high][1] is None:
+            apart.append(str(bit))
+            continue
+        low_box = box_of(design, sizes, low)
+        high_box = box_of(design, sizes, high)
+        if not (near(low_box[1], high_box[1], 0.001) and
+                (near(low_box[2], high_box[0], 0.001) or near(high_box[2], low_box[0], 0.001))):
+            apart.append(str(bit))
+        loads = [inst for cell in (low, high) for net, pins in design.nets.items() if (cell, "L") in pins or
+                 (cell, "H") in pins for inst, _ in pins if inst not in (low, high)]
+        if not loads or any(distance(centre(design, sizes, low), centre(design, sizes, inst)) > REVISION_REACH
+                            for inst in loads):
+            far.append(str(bit))
+    check(len(pairs) == 8 and not apart, "%d metal revision tie pairs side by side%s"
+          % (len(pairs), ": not bits " + " ".join(apart) if apart else ""))
+    check(len(pairs) == 8 and not far, "metal revision ties within %.0f um of the cells they feed%s"
+          % (REVISION_REACH, ": not bits " + " ".join(far) if far else ""))
 
 
 # CHAINS

@@ -105,6 +105,17 @@ planted $? floorplan_chain_cut $FLOW/3_place.def "$copy" &&
   expect floorplan_chain_cut "FAIL chain [0-9]* runs from scan_in to scan_out" \
     python3 flow/check_floorplan.py $FLOW/2_floorplan.def "$copy"
 
+# One spare cluster is taken out of the placed design.
+copy=$OUT/cluster_missing_3_place.def
+awk '/^COMPONENTS / { inside = 1 }
+     /^END COMPONENTS/ { inside = 0 }
+     inside && !cluster && match($2, /^spare_[a-z]+[0-9]*_/) { cluster = substr($2, 1, RLENGTH) }
+     inside && cluster && index($2, cluster) == 1 { next }
+     { print }' $FLOW/3_place.def > "$copy"
+planted $? floorplan_spare_cluster $FLOW/3_place.def "$copy" &&
+  expect floorplan_spare_cluster "FAIL 35 spare clusters, 36 expected" \
+    python3 flow/check_floorplan.py $FLOW/2_floorplan.def "$copy"
+
 # ROUTE SUMMARY
 pending=$OUT/pending
 : > "$pending"
@@ -202,12 +213,12 @@ sed '0,/ \(BUF\|INV\)[A-Za-z0-9]*_ASAP7_75t_[RL] /s/\( \(BUF\|INV\)[A-Za-z0-9]*_
 planted $? vt_slvt_cell $FLOW/6_final.def "$copy" &&
   expect vt_slvt_cell "vt_mix: FAIL 1 SLVT cells" scripts/vt_mix "$copy"
 
-# Regular cells become low threshold ones until 29.5% of the logic cells are left regular.
+# Regular cells of the function become low threshold ones until 29.5% of them are left regular.
 copy=$OUT/low_rvt_6_final.def
 awk 'FNR == 1 { pass++ }
      /^COMPONENTS / { inside = 1 }
      /^END COMPONENTS/ { inside = 0 }
-     inside && $3 ~ /_ASAP7_75t_[RL]$/ && $3 !~ /^(FILLER|TAPCELL|DECAP)/ {
+     inside && $3 ~ /_ASAP7_75t_[RL]$/ && $3 !~ /^(FILLER|TAPCELL|DECAP)/ && $2 !~ /^spare_/ {
        if (pass == 1) { total++; if ($3 ~ /_R$/) regular++ }
        else if ($3 ~ /_R$/ && changed < regular - int(0.295 * total)) { sub(/_R$/, "_L", $3); changed++ }
      }

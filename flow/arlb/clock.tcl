@@ -11,10 +11,15 @@ set_wire_rc -clock -layer M5
 
 # TREE
 set detached [detach_macro_clocks $macro_clock_pins]
+# The tree builder avoids fixed cells, and with the spare clusters fixed the core tree took a level more
+# than 1.1's (seven to eight buffers). The spares are released for the build, and put back and fixed
+# before the legalization below, because the builder's own legalization moves a few of them.
+set spare_places [release_spare_cells $spare_pattern]
 # The libraries' own slew aim gave the core tree a level more than 1.1's, 20 ps later. A 45 ps aim at the
 # register pins keeps 1.1's depth of six to seven buffers.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
+restore_spare_cells $spare_places
 attach_macro_clocks $detached
 set_propagated_clock [all_clocks]
 

@@ -17,6 +17,14 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 if {$stage eq "3_place"} {
   save_image -area $area -resolution 0.1 build/flow/arlb/placed.png
+
+  # SPARE CLUSTERS
+  # The other cells are hidden, so that the clusters and the revision tie pairs stand out beside the macros.
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  select -type Inst -name "spare_*" -highlight 0
+  select -type Inst -name "u_config.u_metal_revision.*" -highlight 1
+  save_image -area $area -resolution 0.1 build/flow/arlb/spares.png
 } else {
   # UPPER WIRING OVER THE MACROS
   # Cells and the lower layers would cover everything, so only the macros (highlighted), the channels

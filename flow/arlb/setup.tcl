@@ -13,6 +13,7 @@ source flow/lib/floorplan.tcl
 source flow/lib/clock.tcl
 source flow/lib/vt.tcl
 source flow/lib/eco.tcl
+source flow/lib/spares.tcl
 
 # FLOORPLAN
 set utilization 0.62
@@ -48,6 +49,14 @@ set scan_excluded {*.meta*}   ;# first synchronizer stages stay plain flops
 
 # PLACEMENT
 set place_density 0.62
+
+# SPARE CELLS
+# Every cluster holds this mix of RVT cells. Sites are spread so that no point of a region is more than
+# spare_reach from one, which leaves 3 um of the 30 um rule for legalization.
+set spare_mix {INVx1 3 INVx2 1 NAND2x1 3 NOR2x1 2 AOI21x1 1 OAI21x1 1 AOI22x1 1 XOR2x2 1 AND2x2 1 OR2x2 1 BUFx2 1 BUFx4 1 SDFHx1 1 TIEHIx1 1 TIELOx1 1}
+set spare_reach 27.0           ;# um, x plus y
+set spare_pattern spare_*
+set revision_ties {u_config.u_metal_revision.g_bit?*?.u_low}
 
 # CLOCK TREE
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

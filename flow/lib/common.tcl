@@ -83,6 +83,7 @@ proc report_stage {name {figures {}}} {
   puts $summary "lvt_cells $lvt"
   puts $summary "other_vt_cells $other"
   puts $summary "rvt_pct [format %.1f [expr {100.0 * $rvt / max($cells, 1)}]]"
+  puts $summary "spare_cells [count_spare_cells]"
   foreach {key value} $figures {
     puts $summary "$key $value"
   }
@@ -93,7 +94,7 @@ proc report_stage {name {figures {}}} {
 }
 
 # THRESHOLD VOLTAGE
-# Standard cells by flavour, without fill, decap and taps, which carry no logic.
+# Standard cells by flavour, without fill, decap, taps and spares, which carry no logic of the function.
 proc count_threshold_flavours {} {
   set rvt 0
   set lvt 0
@@ -101,6 +102,7 @@ proc count_threshold_flavours {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [physical_only $master]} continue
+    if {[string match $::spare_pattern [$inst getName]]} continue
     switch -glob [$master getName] {
       *_ASAP7_75t_R { incr rvt }
       *_ASAP7_75t_L { incr lvt }
