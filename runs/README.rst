@@ -125,6 +125,22 @@ Runs
      - 0
      - 0
      - 10,498
+   * - 1.3 base with the ``REVISION`` register, no spares (``spare_cells.rst``)
+     - final and GDS
+     - +21.3
+     - 0
+     - +9.5 (FF)
+     - 1 edge
+     - 0
+     - 10,460
+   * - 1.3 with 36 spare clusters, released for the tree
+     - final and GDS
+     - +20.2
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 10,492
 The first placed runs missed the clock inside the sequence unit (about 30 gate levels from the stage-3
 result flags into the queue counters). Setup repair after placement took the worst slack to -24.2 ps, and
 later settings reached +7.2 ps with ideal clocks. With the frozen RTL and the final flow, placement reads
