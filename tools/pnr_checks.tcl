@@ -1,0 +1,4 @@
+# Opens, dead ends, rings and loose joints, from metal alone.
+proc wiring_faults {} {
+  check_wiring -verbose
+}
