@@ -300,6 +300,98 @@ ci-layout:
 
 .PHONY: ci-function ci-layout
 
+# RELEASE 1.3.1: SWEEP INTERVAL METAL ECO
+# The 1.3 tree stays as released. The patches in eco/sweep_interval/ are applied to a fresh copy under
+# build/, which is synthesized for the equivalence reference. The ECO rewires spare cells of the routed 1.3
+# layout on M2 to M4 and V1 to V3 only. The released layout in SI_BASE is an input and is never rebuilt
+# here, so it must be the one built at the 1.3 commit.
+SI_BASE     ?= $(FLOW_DIR)
+SI_DIR      := $(BUILD)/eco/sweep_interval
+SI_SRC      := $(SI_DIR)/src
+SI_SYNTH    := $(SI_DIR)/synth
+SI_LAYOUT   := $(SI_DIR)/layout
+SI_CHECKS   := $(SI_DIR)/checks
+SI_PATCHES  := eco/sweep_interval/rtl.patch eco/sweep_interval/tb.patch
+SI_TREE     := $(RTL_FILES) $(shell find tb tests constraints tools -type f | sort) design.json
+SI_RTL      := $(addprefix $(SI_SRC)/,$(RTL_FILES))
+SI_RELEASED := $(SI_BASE)/6_final.odb $(SI_BASE)/6_final.def $(SI_BASE)/6_final.spef
+SI_LEFS      = $(shell echo 'source $(TECH); puts [join [concat $$tech_lef $$cell_lefs $$macro_lefs]]' | tclsh)
+SI_RUN       = env ECO_DIR=$(SI_LAYOUT) BASE_DIR=$(SI_BASE) PNR_CHECKS=$(PNR_CHECKS) $(PNR_RUN)
+SI_HELD      = M1 M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 base
+SI_REPORTS  := $(SI_LAYOUT)/reports
+
+.PHONY: sweep_interval sweep-interval-src sweep-interval-synth sweep-interval-views sweep-interval-checks \
+        sweep-interval-signoff
+
+sweep-interval-src:
+	@$(STAGE) $(SI_DIR)/src.stamp $(SI_DIR)/src.log \
+	  -i eco/sweep_interval/prepare.sh $(SI_PATCHES) $(SI_TREE) -o $(SI_SRC)/design.json \
+	  -- eco/sweep_interval/prepare.sh $(SI_SRC)
+
+sweep-interval-synth: sweep-interval-src tech
+	@$(STAGE) $(SI_SYNTH)/synth.stamp $(SI_SYNTH)/synth.log \
+	  -i tools/synth.tcl $(TECH) $(FUNC_SDC) $(SI_SRC)/design.json $(SI_RTL) -o $(SI_SYNTH)/arlb.v \
+	  -- $(SYNTH_RUN) $(TECH) constraints/arlb_func.sdc $(SI_SYNTH) $(TOP) $(SI_RTL)
+
+# ECO LAYOUT
+# Edit by query, prune the cut branches, route the new connections with every other wire held, splice the
+# new wire into the released DEF, then check, extract and stream.
+sweep_interval: tech
+	@$(STAGE) $(SI_LAYOUT)/eco_1_edit.stamp $(SI_LAYOUT)/eco_1_edit.log \
+	  -i eco/sweep_interval/eco.tcl $(FLOW_COMMON) $(SI_RELEASED) \
+	  -o $(SI_LAYOUT)/eco_1_edit.def $(SI_REPORTS)/eco_changes.tsv \
+	  -- $(SI_RUN) eco/sweep_interval/eco.tcl
+	@$(STAGE) $(SI_LAYOUT)/eco_2_pruned.stamp $(SI_LAYOUT)/eco_2_pruned.log \
+	  -i eco/sweep_interval/splice.py $(SI_LAYOUT)/eco_1_edit.def $(SI_REPORTS)/eco_changes.tsv \
+	  -o $(SI_LAYOUT)/eco_2_pruned.def \
+	  -- python3 eco/sweep_interval/splice.py prune $(SI_LAYOUT)/eco_1_edit.def $(SI_REPORTS)/eco_changes.tsv \
+	     --lef $(SI_LEFS) --out $(SI_LAYOUT)/eco_2_pruned.def --report $(SI_REPORTS)/eco_pruned.tsv
+	@$(STAGE) $(SI_LAYOUT)/eco_3_route.stamp $(SI_LAYOUT)/eco_3_route.log \
+	  -i eco/sweep_interval/route.tcl $(TECH) $(SI_LAYOUT)/eco_2_pruned.def $(SI_REPORTS)/eco_changes.tsv \
+	  -o $(SI_LAYOUT)/eco_3_route.def $(SI_REPORTS)/eco_routed_nets.txt \
+	  -- $(SI_RUN) eco/sweep_interval/route.tcl
+	@$(STAGE) $(SI_LAYOUT)/eco_4_splice.stamp $(SI_LAYOUT)/eco_4_splice.log \
+	  -i eco/sweep_interval/splice.py $(SI_BASE)/6_final.def $(SI_LAYOUT)/eco_2_pruned.def \
+	     $(SI_LAYOUT)/eco_3_route.def $(SI_REPORTS)/eco_changes.tsv $(SI_REPORTS)/eco_routed_nets.txt \
+	  -o $(SI_LAYOUT)/eco_4_splice.def \
+	  -- python3 eco/sweep_interval/splice.py splice $(SI_BASE)/6_final.def $(SI_LAYOUT)/eco_2_pruned.def \
+	     $(SI_LAYOUT)/eco_3_route.def $(SI_REPORTS)/eco_changes.tsv $(SI_REPORTS)/eco_routed_nets.txt \
+	     --lef $(SI_LEFS) --out $(SI_LAYOUT)/eco_4_splice.def
+	@$(STAGE) $(SI_LAYOUT)/6_final.stamp $(SI_LAYOUT)/6_final.log \
+	  -i eco/sweep_interval/final.tcl $(PNR_CHECKS) flow/lib/common.tcl $(TECH) $(FUNC_SDC) \
+	     $(SI_LAYOUT)/eco_4_splice.def $(SI_REPORTS)/eco_changes.tsv \
+	  -o $(SI_LAYOUT)/6_final.odb $(SI_LAYOUT)/6_final.def $(SI_LAYOUT)/6_final.v $(SI_LAYOUT)/6_final.spef \
+	  -- $(SI_RUN) eco/sweep_interval/final.tcl
+	python3 eco/sweep_interval/splice.py compare $(SI_BASE)/6_final.def $(SI_LAYOUT)/6_final.def --lef $(SI_LEFS)
+	@$(STAGE) $(SI_LAYOUT)/6_final_gds.stamp $(SI_LAYOUT)/6_final_gds.log \
+	  -i flow/stream_gds.sh flow/pin_metal.py $(TECH) $(SI_LAYOUT)/6_final.def -o $(SI_LAYOUT)/6_final.gds \
+	  -- flow/stream_gds.sh $(SI_LAYOUT)/6_final.def $(SI_LAYOUT)/6_final.gds
+	$(PYTHON_EXE) scripts/mask_compare $(SI_BASE)/6_final.gds $(SI_LAYOUT)/6_final.gds $(SI_HELD) \
+	  --tech $(SI_LAYOUT)/objects/klayout.lyt
+
+# ECO VIEWS AND OWN CHECKS
+# The 1.3 view scripts and own checks run on the ECO's layout folder and the patched copy. The layout is
+# made above, so the views' own dependency on the flow is left out.
+SI_VIEW_DIR   := $(SI_LAYOUT)/views
+SI_MAKE_CHECKS = EQUIV_DESIGN=$(SI_SRC)/design.json EQUIV_WORK=$(SI_CHECKS)/equiv \
+                 $(MAKE) LAYOUT=$(SI_LAYOUT)/6_final.odb GDS=$(SI_LAYOUT)/6_final.gds CHECKS=$(SI_CHECKS)
+
+sweep-interval-views: sweep_interval
+	$(MAKE) -o gds views FLOW_DIR=$(SI_LAYOUT) VIEW_DIR=$(SI_VIEW_DIR)
+
+sweep-interval-checks: sweep_interval sweep-interval-synth
+	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(SI_LAYOUT)/6_final.def
+	ARLB_TB_OUT=$(abspath $(SI_CHECKS))/tb sh $(SI_SRC)/tb/x_check.sh
+	$(SI_MAKE_CHECKS) checks
+	mkdir -p $(SI_CHECKS)/pins
+	scripts/pin_table $(SI_LAYOUT)/6_final.def $(SI_CHECKS)/pins
+	diff -u doc/pin_order.inc.rst $(SI_CHECKS)/pins/pin_order.inc.rst
+	diff -u doc/pin_list.txt $(SI_CHECKS)/pins/pin_list.txt
+
+sweep-interval-signoff: sweep-interval-views sweep-interval-synth
+	signoff run signoff/arlb_sweep_interval.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) sweep-interval-checks
+
 # PROTOCOL MODELS
 # The two Murphi models run outside CI (make model).
 include model/model.mk
