@@ -15,8 +15,7 @@ set detached [detach_macro_clocks $macro_clock_pins]
 # than 1.1's (seven to eight buffers). The spares are released for the build, and put back and fixed
 # before the legalization below, because the builder's own legalization moves a few of them.
 set spare_places [release_spare_cells $spare_pattern]
-# The libraries' own slew aim gave the core tree a level more than 1.1's, 20 ps later. A 45 ps aim at the
-# register pins keeps 1.1's depth of six to seven buffers.
+# The libraries' own slew aim gave the core tree a level more than 1.1's, 20 ps later.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -max_slew $clock_max_slew
 restore_spare_cells $spare_places
