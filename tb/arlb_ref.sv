@@ -32,9 +32,12 @@ package arlb_ref;
   localparam int A_WEIGHT         = 'h00004;
   localparam int A_BIAS           = 'h00008;
   localparam int A_PATH_MASK      = 'h0000C;
+  localparam int A_REVISION       = 'h0000F;
   localparam int A_INFLIGHT       = 'h00010;
   localparam int A_STAT           = 'h00020;
   localparam int A_ENTRY          = 'h10000;
+
+  localparam logic [31:0] REVISION = 32'h0000_1300;   // base revision 0x13, metal revision 0
 
   localparam int S_ROUTED        = 0;
   localparam int S_NOPATH        = 1;
@@ -103,6 +106,7 @@ package arlb_ref;
     if (addr <= A_INFLIGHT_SHIFT) return 1;
     if (addr >= A_WEIGHT && addr < A_BIAS + 4) return 1;
     if (addr == A_PATH_MASK) return 1;
+    if (addr == A_REVISION) return 2;
     if (addr >= A_INFLIGHT && addr < A_INFLIGHT + PATHS) return 2;
     if (addr >= A_STAT && addr < A_STAT + 8) return 2;
     return 0;
@@ -847,6 +851,7 @@ package arlb_ref;
         else if (addr == A_AGING) lo = aging;
         else if (addr == A_INFLIGHT_SHIFT) lo = inflight_shift;
         else if (addr == A_PATH_MASK) lo = path_mask;
+        else if (addr == A_REVISION) lo = REVISION;
         else if (addr < A_BIAS) lo = weight[addr - A_WEIGHT];
         else lo = bias[addr - A_BIAS];
         hi = lo;

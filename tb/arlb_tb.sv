@@ -137,6 +137,7 @@ module arlb_tb;
   longint      known_link_samples = 0;
   bit          core_reset_seen_edge = 0;
   longint      core_release_edge = -1;
+  longint      ready_edge = -1;             // desc_ready first seen high after the last core release
   longint      cong_ready_limit = -1;       // time by which lnk_cong_ready must have risen
   longint      ack_ready_limit = -1;
   longint      cong_low_a = -1;             // last link edge with lnk_cong_ready low outside a reset
@@ -161,6 +162,10 @@ module arlb_tb;
   bit          meas_on = 0;
   longint      meas_outputs = 0;
   longint      meas_cycles = 0;
+
+  // SWEEP SPACING
+  localparam int SPACING_STEPS  = 8;       // sweep steps timed from the power-up reset
+  localparam int SPACING_WINDOW = 32;      // entry reads start this many cycles before a step is due
 
   // CROSSING QUEUES SEEN FROM THE LINK
   localparam int QUEUE_DEPTH = 8;
@@ -686,8 +691,10 @@ module arlb_tb;
     end
 
     if (core_release_edge >= 0) begin
-      if (desc_ready === 1'b1) core_release_edge = -1;
-      else if (n - core_release_edge > 300) abort_run($sformatf("desc_ready still low %0d cycles after core reset", n - core_release_edge));
+      if (desc_ready === 1'b1) begin
+        core_release_edge = -1;
+        ready_edge = n;
+      end else if (n - core_release_edge > 300) abort_run($sformatf("desc_ready still low %0d cycles after core reset", n - core_release_edge));
     end
 
     if (desc_ready === 1'b1 && offer_live) begin
@@ -1317,13 +1324,16 @@ module arlb_tb;
     int path;
     int config_errors;
     logic [31:0] value;
+    logic [31:0] revision_writes [$];
 
     rw = '{A_CTRL, A_SWEEP_INTERVAL, A_AGING, A_INFLIGHT_SHIFT};
+    revision_writes = '{32'd0, 32'hFFFF_FFFF, ~REVISION, REVISION ^ 32'h0000_00FF, gen.word()};
     for (int c = 0; c < 4; c++) rw.push_back(A_WEIGHT + c);
     for (int c = 0; c < 4; c++) rw.push_back(A_BIAS + c);
 
     // reset values
     foreach (rw[i]) r = expect_read(rw[i], reg_reset(rw[i]));
+    r = expect_read(A_REVISION, REVISION);
     for (int p = 0; p < PATHS; p++) r = expect_read(A_INFLIGHT + p, 0);
     for (int s = 0; s < 8; s++) r = expect_read(A_STAT + s, 0);
     for (int k = 0; k < 12; k++) r = expect_read(entry_addr(k % PATHS, gen.below(GROUPS)), init_entry(k % PATHS));
@@ -1355,7 +1365,13 @@ module arlb_tb;
       r.exp_status = ST_READ;
       config_errors++;
     end
-    bad = '{'h0000D, 'h0000E, 'h0000F, 'h00016, 'h0001F, 'h00028, 'h0003F, 'h00040, 'h0FFFF,
+    foreach (revision_writes[i]) begin
+      r = cfg_write(A_REVISION, revision_writes[i]);
+      r.exp_status = ST_BAD_ADDR;
+      r = expect_read(A_REVISION, REVISION);
+      config_errors++;
+    end
+    bad = '{'h0000D, 'h0000E, 'h00016, 'h0001F, 'h00028, 'h0003F, 'h00040, 'h0FFFF,
             'h11800, 'h11BFF, 'h11C00, 'h11FFF, 'h12000, 'h1FFFF, 'h20000, 'hFFFFF};
     for (int k = 0; k < 6; k++) bad.push_back('h00100 + gen.below('hFF00));
     for (int k = 0; k < 6; k++) bad.push_back('h20000 + gen.below('hE0000));
@@ -1620,7 +1636,7 @@ module arlb_tb;
     r.forbid_paths = ~usable;
   endfunction
 
-  // PATH_MASK reset value and stored bits, and its neighbours BIAS[0] to BIAS[3] and 0x0000D to 0x0000F
+  // PATH_MASK reset value and stored bits, and its neighbours BIAS[0] to BIAS[3], 0x0000D, 0x0000E and REVISION
   task automatic mask_register();
     desc_rec r;
     logic [31:0] value;
@@ -1663,15 +1679,19 @@ module arlb_tb;
       r = expect_read(A_PATH_MASK, 32'h3F);
     end
 
-    // A zero and a random word into each undefined neighbour, so that an alias of either BIAS or
-    // the mask shows in the reads after them.
-    for (int a = 'h0000D; a <= 'h0000F; a++) begin
+    // A zero and a random word into each neighbour that takes no write, so that an alias of either
+    // BIAS or the mask shows in the reads after them.
+    for (int a = 'h0000D; a <= A_REVISION; a++) begin
       r = cfg_write(a, 32'd0);
       r.exp_status = ST_BAD_ADDR;
       r = cfg_write(a, gen.word());
       r.exp_status = ST_BAD_ADDR;
-      r = cfg_read(a);
-      r.exp_status = ST_BAD_ADDR;
+      if (a == A_REVISION) begin
+        r = expect_read(a, REVISION);
+      end else begin
+        r = cfg_read(a);
+        r.exp_status = ST_BAD_ADDR;
+      end
     end
     for (int c = 0; c < 4; c++) r = expect_read(A_BIAS + c, bias_value[c]);
     r = expect_read(A_PATH_MASK, 32'h3F);
@@ -3468,9 +3488,65 @@ module arlb_tb;
     $display("intake: %0d of %0d lone descriptors taken into a stalled block", singles, INTAKE_DEPTH + 2);
   endtask
 
+  function automatic int read_age(desc_rec r);
+    return int'(r.out[45:40]);
+  endfunction
+
+  // Sweep steps of rows 0 to 7 after the power-up reset, with SWEEP_INTERVAL never written. Around each
+  // due time an entry of the row is read in every cycle, and the first read to see age 1 marks the step.
+  // The read's delay is free but equal for every step in an otherwise empty block, so the marks must be
+  // exactly one interval apart. The first mark may stray from one interval after desc_ready rose by the
+  // four cycles that a step takes from due to written.
+  task automatic sweep_spacing();
+    desc_rec polls [$];
+    longint marks [SPACING_STEPS];
+    longint due;
+    int interval;
+    int group;
+    bit seen;
+    string gaps;
+
+    interval = int'(reg_reset(A_SWEEP_INTERVAL));
+    due = ready_edge + interval;
+    for (int k = 0; k < SPACING_STEPS; k++) begin
+      polls.delete();
+      group = 4 * k + k % 4;
+      while (core_edges < due - SPACING_WINDOW) @(posedge clk_core);
+      seen = 1'b0;
+      while (!seen && core_edges <= due + SPACING_WINDOW) begin
+        polls.push_back(cfg_read(entry_addr(k % PATHS, group)));
+        @(posedge clk_core);
+        foreach (polls[i]) if (polls[i].out_done && read_age(polls[i]) != 0) seen = 1'b1;
+      end
+      wait_idle(10);
+
+      marks[k] = -1;
+      foreach (polls[i])
+        if (marks[k] < 0 && read_age(polls[i]) != 0) marks[k] = polls[i].acc_edge;
+      if (marks[k] < 0) begin
+        mismatch($sformatf("no sweep step of row %0d seen within %0d cycles of edge %0d", k, SPACING_WINDOW, due));
+        return;
+      end
+      if (k == 0 && (marks[0] - ready_edge < interval - 4 || marks[0] - ready_edge > interval + 4))
+        mismatch($sformatf("first sweep step seen %0d cycles after desc_ready rose, not %0d", marks[0] - ready_edge,
+                           interval));
+      if (k > 0 && marks[k] - marks[k - 1] != interval)
+        mismatch($sformatf("sweep step of row %0d seen %0d cycles after row %0d, not %0d", k, marks[k] - marks[k - 1],
+                           k - 1, interval));
+      due = marks[k] + interval;
+    end
+
+    gaps = "";
+    for (int k = 1; k < SPACING_STEPS; k++) gaps = {gaps, $sformatf(" %0d", marks[k] - marks[k - 1])};
+    $display("sweep: row 0 aged %0d cycles after desc_ready rose, rows 1 to %0d after%s cycles", marks[0] - ready_edge,
+             SPACING_STEPS - 1, gaps);
+  endtask
+
   task automatic test_sweep();
     desc_rec r;
     int group;
+
+    sweep_spacing();
 
     // notifications and sweep steps every few cycles, lookups of other rows
     set_reg(A_SWEEP_INTERVAL, 16);
