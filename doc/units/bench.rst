@@ -277,7 +277,7 @@ sign-off allows twelve. P1 to P12 are the cases of the path mask review.
      - reset value 0 and read-back of ``PATH_MASK``, with writes of ``0xFFFFFFFF``, ``0xFFFFFFC0``, ``0x3F``
        and random words (bits ``[31:6]`` read 0), and reads that carry random bits ``[63:32]``. ``BIAS[0]``
        to ``BIAS[3]`` after a mask write, and writes of ``0x0000D`` to ``0x0000F`` (status 5, nothing
-       changes). For each path as the winner, masking it and then the next best until all are masked
+       changes; since 1.3 ``0x0000F`` must then read ``REVISION``). For each path as the winner, masking it and then the next best until all are masked
        (status 1). Three-way ties across a masked path for each masked path and each pointer value. 80
        rounds of routes with random slot use and back-pressure and about 48 mask writes among them, each
        route checked for the mask in force at its place, routes ahead of and behind a write in one
@@ -315,6 +315,39 @@ a short run with traffic, back-pressure, slot 1 alone, both resets and an audit,
 runs in the four-state simulator. The script fails when the simulator fails or cannot run, when the last
 line is not ``BENCH PASS``, and when the run does not report at least 1,000 checked edges of each clock. A
 copy of the path bank model that returns X for every read made it fail, with ``dec_valid`` unknown.
+
+Release 1.3 (revision register and sweep spacing)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model takes ``REVISION`` as a read-only register with the value of the release. The new cases join
+existing runs, so the bench keeps twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 67
+
+   * - Run
+     - Adds
+   * - ``regmap``
+     - ``REVISION`` after reset (``0x00001300``, status 3), and writes of 0, all ones, its inverse, its
+       value with the low byte flipped and a random word, each with status 5 and the value read back
+       unchanged.
+   * - ``sweep``
+     - sweep steps from the power-up reset with no write to ``SWEEP_INTERVAL`` or ``CTRL``. One entry of
+       each of rows 0 to 7 is read every cycle from 32 cycles before its step is due, and the first read
+       with age 1 marks the step. The steps must lie exactly one reset interval apart, and the first within
+       4 cycles of one interval after ``desc_ready`` rises.
+
+The spacing case rests on two points of the table writer's notes that the interface does not give: rows
+age from row 0 after a reset, and the interval counter starts when the init sweep ends. Before this case
+the model allowed 64 cycles of slack on a sweep step, so a reset interval a few cycles off passed every
+run.
+
+The 1.3.1 patch (``eco/sweep_interval/tb.patch``) changes only the model's two constants, ``REVISION`` to
+``0x00001301`` and the ``SWEEP_INTERVAL`` reset value to 268. On the 1.3 RTL the patched bench fails
+``regmap``, ``sweep`` and both ``backpressure`` runs, which read ``SWEEP_INTERVAL`` at random. A copy of
+the 1.3 RTL with ``0x0000F`` writable failed ``regmap``, and one with a sweep step one cycle late failed
+``sweep``.
 
 Tests for the mutant survivors
 ------------------------------
@@ -645,6 +678,8 @@ What is not checked
 - Which lane a route descriptor leaves on once the block is busy, and that neither lane runs more than two
   outputs ahead of the other.
 - The exact cycle in which a credit or run is applied, or a sweep step is seen, beyond the margins above.
+  The spacing of sweep steps is checked exactly only after the power-up reset, for rows 0 to 7, not after a
+  core reset in the middle of a run.
 - The order between a notification and a config write to the same entry when they are accepted within
   the margins above.
 - Statistics wrap-around, which no short run reaches.
