@@ -411,7 +411,9 @@ crediting.
 ``REVISION`` is new in release 1.3. A read leaves with status 3 and a write with status 5, as for the other
 read-only registers. In releases 1.0 to 1.2 the address is undefined, and both leave with status 5. The base
 revision changes with every release that needs new masks. The metal revision starts at 0 in each base and
-counts the metal-only changes made on it, so release 1.3.1 reads ``0x00001301``.
+counts the metal-only changes made on it, so release 1.3.1 reads ``0x00001301``. Release 1.3.1 also resets
+``SWEEP_INTERVAL`` to 268 (``0x010C``) in place of 256, so that sweep steps at 1.10 GHz come 243.6 ns apart,
+as at 1.05 GHz.
 
 Ordering and timing rules
 -------------------------
