@@ -216,45 +216,56 @@ clean:
 	rm -rf $(BUILD)/tech $(SYNTH_DIR) $(FLOW_DIR) $(CHECKS)
 
 # HAND-OFF
-# The views and reports of the final layout and of its whole sign-off run, which must have passed.
-handoff: views checks
-	scripts/handoff --flow $(FLOW_DIR) --signoff $(SIGNOFF_DIR) --release $(RELEASE) \
-	  --clock-report $(CHECKS)/clock_report.txt --clock-report-ff $(CHECKS)/clock_report_FF.txt --out $(HANDOFF_DIR)
+# Release 1.3.1 is handed off: the views and reports of the ECO layout and of its whole sign-off run.
+handoff: sweep-interval-views sweep-interval-checks
+	scripts/handoff --flow $(SI_LAYOUT) --signoff $(BUILD)/signoff/arlb_sweep_interval --release $(RELEASE) \
+	  --clock-report $(SI_CHECKS)/clock_report.txt --clock-report-ff $(SI_CHECKS)/clock_report_FF.txt --out $(HANDOFF_DIR)
 
 # SIGN-OFF
-# Builds the layout from a clean checkout to the GDS and the views, runs the whole sign-off and the own
-# scripts, and writes the hand-off. Any failure, or a step that cannot run, stops it. SIGNOFF_ARGS takes
-# --record or --release.
+# Builds 1.3 from a clean checkout to the GDS and the views, runs its whole sign-off and the own scripts,
+# then builds the metal ECO on that layout and signs off 1.3.1 the same way, and writes the hand-off. Any
+# failure, or a step that cannot run, stops it. SIGNOFF_ARGS takes --record or --release for both.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-RELEASE      ?= 1.2
+RELEASE      ?= 1.3.1
 
 signoff:
 	$(MAKE) check-floorplan final
 	signoff run signoff/arlb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	sh tb/x_check.sh
 	$(MAKE) checks check-pin-table
+	$(MAKE) sweep-interval-views sweep-interval-synth
+	signoff run signoff/arlb_sweep_interval.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) sweep-interval-checks
 	$(MAKE) handoff
 
 # DRC WINDOWS
 # Sign-off's DRC on this kit checks 68 of the die's 336 windows, a sample that its seed draws. Each seed in
-# DRC_SEEDS checks another sample of the final layout, in a folder of its own; make -j4 runs four side by
-# side. scripts/drc_windows counts the distinct windows over the seeds and fails on a run without window
-# files.
+# DRC_SEEDS checks another sample of a final layout, in a folder of its own; make -j4 runs four side by side.
+# scripts/drc_windows places the checked windows on the die's grid, lists the unchecked ones and fails on a
+# run without window files. On the ECO layout it also fails where a changed wire lies in an unchecked window.
 DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 32 33 34 35 36 \
              37 38 39 40
 DRC_JOBS  ?= 3
-DRC_RUNS   = $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
+DRC_RUNS     = $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
+SI_DRC_RUNS  = $(addprefix $(BUILD)/signoff/si_drc_seed,$(DRC_SEEDS))
 
 drc-windows: $(addsuffix /report.json,$(DRC_RUNS))
-	$(PYTHON_EXE) scripts/drc_windows 336 $(DRC_RUNS)
+	$(PYTHON_EXE) scripts/drc_windows 336 $(DRC_RUNS) --map $(BUILD)/signoff/drc_windows_1_3.txt
 
 $(BUILD)/signoff/drc_seed%/report.json: gds
 	signoff run signoff/arlb.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
 
+sweep-interval-drc: $(addsuffix /report.json,$(SI_DRC_RUNS))
+	$(PYTHON_EXE) scripts/drc_windows 336 $(SI_DRC_RUNS) --map $(BUILD)/signoff/drc_windows_1_3_1.txt \
+	  --require $(SI_REPORTS)/eco_wire_boxes.txt
+
+$(BUILD)/signoff/si_drc_seed%/report.json: sweep_interval sweep-interval-synth
+	signoff run signoff/arlb_sweep_interval.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
+
 # BENCH AT OTHER CORE PERIODS
 # The bench passes, with every gate complete, at core periods other than the design's. bench-periods runs
-# it at each of BENCH_PERIODS in both simulators, with the X check. mutant-draws makes the draws of DRAWS
+# the 1.3 bench and the patched 1.3.1 bench at each of BENCH_PERIODS in both simulators, with the X check. mutant-draws makes the draws of DRAWS
 # (seed "signoff" is sign-off's own draw) at the design's period; period-draws makes the same draws in a
 # copy of the tree whose design.json has clk_core at PERIOD. make -j3 runs three draws side by side.
 BENCH_PERIODS ?= 0.952 0.909 0.870
@@ -263,8 +274,8 @@ PERIOD        ?= 0.952
 DRAW_JOBS     ?= 3
 draw_seed = $(if $(filter signoff,$(1)),,--seed $(1))
 
-bench-periods:
-	BENCH_PERIODS="$(BENCH_PERIODS)" sh tb/periods.sh $(BUILD)/bench_periods arlb=.
+bench-periods: sweep-interval-src
+	BENCH_PERIODS="$(BENCH_PERIODS)" sh tb/periods.sh $(BUILD)/bench_periods 1.3=. 1.3.1=$(SI_SRC)
 
 mutant-draws: $(foreach d,$(DRAWS),$(BUILD)/draws/$(d)/done)
 
@@ -277,28 +288,36 @@ period-draws:
 	scripts/period_copy $(PERIOD) $(BUILD)/period/$(PERIOD)
 	$(MAKE) -C $(BUILD)/period/$(PERIOD) -j $(words $(DRAWS)) mutant-draws DRAWS="$(DRAWS)" DRAW_JOBS=$(DRAW_JOBS)
 
-.PHONY: drc-windows bench-periods mutant-draws period-draws
+.PHONY: drc-windows sweep-interval-drc bench-periods mutant-draws period-draws
 
 # CONTINUOUS INTEGRATION
-# The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on
-# router violations, unrouted nets or negative slack that tb/pending does not list. The own checks, the
-# equivalence of the final netlist, the pin tables and the planted faults run on the final layout, and the
-# early run on the placed design. The bench also runs at each core period of BENCH_PERIODS, in both
-# simulators, with the X check. The three parts run side by side.
+# The function checks of 1.3 include coverage and mutants, and those of the patched 1.3.1 copy its design
+# and bench. The flow runs to the GDS, and check-route fails on router violations, unrouted nets or
+# negative slack that tb/pending does not list. The own checks, the equivalence of the final netlist, the
+# pin tables and the planted faults run on the final layout, and the early run on the placed design. The
+# metal ECO then runs on that layout, with its mask comparison and sign-off's frozen check. Both benches
+# also run at each core period of BENCH_PERIODS, in both simulators, with the X check. The four parts run
+# side by side once the patched copy is made.
 CI_JOBS ?= 8
 
 ci:
-	$(MAKE) -j3 ci-function ci-layout bench-periods
+	$(MAKE) sweep-interval-src
+	$(MAKE) -j4 ci-function ci-function-1.3.1 ci-layout bench-periods
 
 ci-function:
 	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function
+
+ci-function-1.3.1: sweep-interval-src
+	signoff run signoff/arlb_sweep_interval.toml --only design,bench -j 4 --out $(BUILD)/signoff/ci_function_1_3_1
 
 ci-layout:
 	$(MAKE) check-floorplan final
 	$(MAKE) checks check-pin-table check-faults
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early
+	$(MAKE) sweep_interval sweep-interval-synth
+	signoff run signoff/arlb_sweep_interval.toml --only frozen,goals -j 4 --out $(BUILD)/signoff/ci_frozen
 
-.PHONY: ci-function ci-layout
+.PHONY: ci-function ci-function-1.3.1 ci-layout
 
 # RELEASE 1.3.1: SWEEP INTERVAL METAL ECO
 # The 1.3 tree stays as released. The patches in eco/sweep_interval/ are applied to a fresh copy under

@@ -335,3 +335,66 @@ below was taken into the plan.
        cases scale a sequence bank's power to the core period.
      - sign-off ir at the 3.14 mW floor on the 1.2 layout: 1.34% on VDD; the full-rate IR cases (``make
        ir-cases``): 1.80% at 32 um, and 3.28% at 50 um, which fails as in 1.1 (``runs/ir_cases.rst``)
+
+Spare cells and a metal revision (releases 1.3 and 1.3.1)
+---------------------------------------------------------
+
+The plan of releases 1.3 and 1.3.1 (*Trelleborg-ARLB design specification*, section Release 1.3) was
+reviewed before design work by a reviewer who had no part in it and was given the requirements and the whole
+plan. The reviewer worked cases through the plan's last section against the released documents, RTL and
+flow. The decode of ``0x0000F``, the reset-value gates, a tied-low spare clock and the budgets (area, Vt,
+IR, layers, bench runs, CI time) held. Each of the five findings below was taken into the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - After a core reset the tie between the two lanes is {0, 1}. Lane 0 from pointer 0 and lane 1 from a
+       reset offset of 3 both take path 0, both pointers become 1, and the lanes match from then on. The
+       planned 1.3.1 change, a reset offset of lane 1's pointer, does not split a tied pair.
+     - major
+     - The offset is dropped. A real cure changes the one-cycle pointer loop across both lanes, which is no
+       metal fix, so the specification lists the tie as an open weakness for a later base. The 1.3.1 change
+       becomes the ``SWEEP_INTERVAL`` reset value (268) and the metal revision.
+     - the patched bench's ``regmap`` and ``sweep`` cases (reset value 268, steps 268 cycles apart, REVISION
+       ``0x00001301``), which fail on the 1.3 RTL; the specification's open items under Release 1.3
+   * - H2
+     - The 1.1 routing method (incremental global route, the touched nets' wires destroyed, detailed route)
+       rerouted 162 nets for 143 touched and also moves neighbours and clock trunks, so a redrawn M5 to M7
+       shape fails the frozen layers.
+     - major
+     - The ECO routes in a scratch session where every other net is held as special wiring with its shapes,
+       routes only the new connections on M2 to M4, and splices them into the released DEF. M1 is held too.
+     - the ECO's own comparison of the DEFs, ``scripts/mask_compare`` on M1, M5 to M9, V4 to V8 and the base
+       layers, and sign-off's frozen check of the 1.3.1 layout
+   * - H3
+     - A 30 um grid cannot serve this floorplan. A 7 by 6 grid puts 23 of its 42 sites on macros or halos,
+       and moving them to the nearest rows still leaves the south-east output strip 30.5 um away.
+     - minor
+     - Clusters placed by region (intake strip, band between the rows, pair channels, sequence channel,
+       link strip, output strip) with the distance measured to the placed cells, 36 clusters and 720 cells
+       (floorplan notes, section Spare cells).
+     - the spare items of ``flow/check_floorplan.py`` on the placed and the final 1.3 layout (farthest cell
+       27.10 um from a cluster), and its planted missing cluster in ``tests/check_faults.sh``
+   * - H4
+     - On 1.1 forty DRC seeds reached 291 of the 336 windows, the last ten adding 13. Checking every window
+       would take about 170 more seeds a layout.
+     - minor
+     - The forty-seed set on each layout, with the record giving where the undrawn windows lie, and a check
+       that the windows holding the ECO's changed wires were drawn.
+     - ``make drc-windows`` on 1.3 and ``make sweep-interval-drc`` on 1.3.1 (``scripts/drc_windows`` with
+       ``--map`` and ``--require``)
+   * - H5
+     - The scan swap runs before placement and the spares come after it, so a spare flop of the kind
+       synthesis maps to has no scan input. A later ECO that adds a register would break full scan.
+     - minor
+     - The spare flop is an RVT ``SDFHx1`` with D, SI, SE and the clock tied low, and the check exempts
+       spares from its rule that every scan flop is on a chain.
+     - the spare items of the floorplan and scan check, and ``make check-scan`` (every chain shifts) on the
+       1.3 and 1.3.1 layouts
