@@ -362,22 +362,24 @@ sweep_interval: tech
 	  -- $(SI_RUN) eco/sweep_interval/eco.tcl
 	@$(STAGE) $(SI_LAYOUT)/eco_2_pruned.stamp $(SI_LAYOUT)/eco_2_pruned.log \
 	  -i eco/sweep_interval/splice.py $(SI_LAYOUT)/eco_1_edit.def $(SI_REPORTS)/eco_changes.tsv \
-	  -o $(SI_LAYOUT)/eco_2_pruned.def \
+	  -o $(SI_LAYOUT)/eco_2_pruned.def $(SI_REPORTS)/eco_pruned.tsv \
 	  -- python3 eco/sweep_interval/splice.py prune $(SI_LAYOUT)/eco_1_edit.def $(SI_REPORTS)/eco_changes.tsv \
 	     --lef $(SI_LEFS) --out $(SI_LAYOUT)/eco_2_pruned.def --report $(SI_REPORTS)/eco_pruned.tsv
 	@$(STAGE) $(SI_LAYOUT)/eco_3_route.stamp $(SI_LAYOUT)/eco_3_route.log \
 	  -i eco/sweep_interval/route.tcl $(TECH) $(SI_LAYOUT)/eco_2_pruned.def $(SI_REPORTS)/eco_changes.tsv \
+	     $(SI_REPORTS)/eco_pruned.tsv \
 	  -o $(SI_LAYOUT)/eco_3_route.def $(SI_REPORTS)/eco_routed_nets.txt \
 	  -- $(SI_RUN) eco/sweep_interval/route.tcl
 	@$(STAGE) $(SI_LAYOUT)/eco_4_splice.stamp $(SI_LAYOUT)/eco_4_splice.log \
 	  -i eco/sweep_interval/splice.py $(SI_BASE)/6_final.def $(SI_LAYOUT)/eco_2_pruned.def \
 	     $(SI_LAYOUT)/eco_3_route.def $(SI_REPORTS)/eco_changes.tsv $(SI_REPORTS)/eco_routed_nets.txt \
+	     $(SI_REPORTS)/eco_pruned.tsv \
 	  -o $(SI_LAYOUT)/eco_4_splice.def \
 	  -- python3 eco/sweep_interval/splice.py splice $(SI_BASE)/6_final.def $(SI_LAYOUT)/eco_2_pruned.def \
 	     $(SI_LAYOUT)/eco_3_route.def $(SI_REPORTS)/eco_changes.tsv $(SI_REPORTS)/eco_routed_nets.txt \
-	     --lef $(SI_LEFS) --out $(SI_LAYOUT)/eco_4_splice.def
+	     --lef $(SI_LEFS) --stubs $(SI_REPORTS)/eco_pruned.tsv --out $(SI_LAYOUT)/eco_4_splice.def
 	@$(STAGE) $(SI_LAYOUT)/6_final.stamp $(SI_LAYOUT)/6_final.log \
-	  -i eco/sweep_interval/final.tcl $(PNR_CHECKS) flow/lib/common.tcl $(TECH) $(FUNC_SDC) \
+	  -i eco/sweep_interval/final.tcl $(PNR_CHECKS) $(FLOW_COMMON) \
 	     $(SI_LAYOUT)/eco_4_splice.def $(SI_REPORTS)/eco_changes.tsv \
 	  -o $(SI_LAYOUT)/6_final.odb $(SI_LAYOUT)/6_final.def $(SI_LAYOUT)/6_final.v $(SI_LAYOUT)/6_final.spef \
 	  -- $(SI_RUN) eco/sweep_interval/final.tcl

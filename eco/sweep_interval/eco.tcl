@@ -118,6 +118,7 @@ proc nearest_spare {master_pattern target} {
       [microns $d] um away, more than $::spare_distance_max um"
   }
   lappend used_spares $inst
+  $inst setDoNotTouch 0
   puts "eco: spare [plain_name $inst] for [plain_name $target], [microns $d] um away"
   return $inst
 }
@@ -189,6 +190,9 @@ set timed_nets [lsort -unique $timed_nets]
 report_touched before $timed_nets
 
 # NETLIST EDITS
+# The base marks spares, tie nets and revision pairs dont_touch, which odb enforces on every pin change.
+# The mark is cleared on the cells and nets that are edited here. DEF does not carry it, so the ECO's
+# later stages do not see it either way.
 set changes {}
 proc record {net change iterm} {
   global changes
@@ -197,6 +201,7 @@ proc record {net change iterm} {
 
 proc cut_tie {inst pin} {
   set iterm [$inst findITerm $pin]
+  [$iterm getNet] setDoNotTouch 0
   record [$iterm getNet] lost $iterm
   $iterm disconnect
   return $iterm
@@ -229,6 +234,8 @@ dict for {bit entry} $flops {
 
 dict for {bit nets} $revision {
   lassign $nets high_net low_net
+  $high_net setDoNotTouch 0
+  $low_net setDoNotTouch 0
   foreach iterm [loads_of $low_net] {
     record $low_net lost $iterm
     $iterm disconnect

@@ -1,10 +1,8 @@
-source build/tech/tech.tcl
-source flow/lib/common.tcl
+source flow/arlb/setup.tcl
 source $::env(PNR_CHECKS)
 
 set flow_dir $::env(ECO_DIR)
 set report_dir $flow_dir/reports
-set sdc constraints/arlb_func.sdc
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -70,3 +68,14 @@ write_verilog $flow_dir/6_final.v
 load_extracted_parasitics 6_final
 report_stage 6_final [list wiring_faults $wiring_faults unrouted_nets [llength $unrouted] \
   drc_violations $drc_violations antenna_violations $antenna_violations]
+
+# SLACK AFTER THE CHANGE
+foreach name [lsort [dict keys $changed]] {
+  set net [get_nets -quiet $name]
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1]
+    lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts "final: after $name setup [lindex $slacks 0] ps hold [lindex $slacks 1] ps"
+}

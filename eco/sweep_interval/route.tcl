@@ -26,6 +26,14 @@ foreach line [split [string trim [read $file]] \n] {
 }
 close $file
 
+set stubs {}
+set file [open $report_dir/eco_pruned.tsv]
+foreach line [split [string trim [read $file]] \n] {
+  lassign [split $line \t] name kind place
+  if {$kind eq "stub"} { dict lappend stubs $name $place }
+}
+close $file
+
 proc open_layer {layer} {
   expr {[$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 4}
 }
@@ -216,6 +224,37 @@ proc attach_place {net x y} {
   return $best
 }
 
+# A stub left by the cut below a held via is the attach point. The pin is the via's bottom enclosure, and
+# the via and the patches over it leave the held copy. The final wire keeps them, so wherever the router
+# ends inside the pin, it ends on metal of the net.
+proc attach_stub {net layer_name x y} {
+  set layer [$::tech findLayer $layer_name]
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+      if {[$sbox getViaXY] ne [list $x $y] || [$via getBottomLayer] ne $layer} continue
+      foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          set pin_box [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+      odb::dbSBox_destroy $sbox
+      lassign $pin_box px1 py1 px2 py2
+      foreach entry [layer_rects $swire $layer] {
+        lassign $entry other ox1 oy1 ox2 oy2
+        if {![$other isVia] && $ox1 <= $px2 && $px1 <= $ox2 && $oy1 <= $py2 && $py1 <= $oy2} {
+          odb::dbSBox_destroy $other
+        }
+      }
+      return $pin_box
+    }
+  }
+  error "eco: [$net getName] has no held via on $layer_name at $x $y"
+}
+
 set attached {}
 dict for {name iterms} $gained {
   set net [$block findNet $name]
@@ -223,33 +262,48 @@ dict for {name iterms} $gained {
     if {$net ni $routed} { lappend routed $net }
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set place [attach_place $net $x $y]
-  if {$place eq {}} {
-    error "eco: $name has no M2 or M3 segment long enough for a temporary pin"
-  }
-  lassign $place distance sbox layer vertical lo hi
-  set swire [$sbox getSWire]
-  set x1 [$sbox xMin]; set y1 [$sbox yMin]; set x2 [$sbox xMax]; set y2 [$sbox yMax]
-  odb::dbSBox_destroy $sbox
-  set pin_lo [expr {$lo + $attach_gap}]
-  set pin_hi [expr {$hi - $attach_gap}]
-  if {$vertical} {
-    odb::dbSBox_create $swire $layer $x1 $y1 $x2 $lo NONE
-    odb::dbSBox_create $swire $layer $x1 $hi $x2 $y2 NONE
-    set pin_box [list $x1 $pin_lo $x2 $pin_hi]
+  if {[dict exists $stubs $name]} {
+    if {[llength [dict get $stubs $name]] != 1} {
+      error "eco: $name has [llength [dict get $stubs $name]] stubs, only one can be attached"
+    }
+    lassign [lindex [dict get $stubs $name] 0] layer_name stub_x stub_y
+    set layer [$tech findLayer $layer_name]
+    set pin_box [attach_stub $net $layer_name $stub_x $stub_y]
+    set distance 0
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      set distance [expr {max($distance, abs(([$box xMin] + [$box xMax]) / 2 - $stub_x) +
+                                         abs(([$box yMin] + [$box yMax]) / 2 - $stub_y))}]
+    }
   } else {
-    odb::dbSBox_create $swire $layer $x1 $y1 $lo $y2 NONE
-    odb::dbSBox_create $swire $layer $hi $y1 $x2 $y2 NONE
-    set pin_box [list $pin_lo $y1 $pin_hi $y2]
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set place [attach_place $net $x $y]
+    if {$place eq {}} {
+      error "eco: $name has no M2 or M3 segment long enough for a temporary pin"
+    }
+    lassign $place distance sbox layer vertical lo hi
+    set swire [$sbox getSWire]
+    set x1 [$sbox xMin]; set y1 [$sbox yMin]; set x2 [$sbox xMax]; set y2 [$sbox yMax]
+    odb::dbSBox_destroy $sbox
+    set pin_lo [expr {$lo + $attach_gap}]
+    set pin_hi [expr {$hi - $attach_gap}]
+    if {$vertical} {
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $lo NONE
+      odb::dbSBox_create $swire $layer $x1 $hi $x2 $y2 NONE
+      set pin_box [list $x1 $pin_lo $x2 $pin_hi]
+    } else {
+      odb::dbSBox_create $swire $layer $x1 $y1 $lo $y2 NONE
+      odb::dbSBox_create $swire $layer $hi $y1 $x2 $y2 NONE
+      set pin_box [list $pin_lo $y1 $pin_hi $y2]
+    }
   }
 
   set temporary [odb::dbNet_create $block eco_attach_[llength $attached]]

@@ -279,9 +279,11 @@ def inside(node, boxes):
 # PRUNING
 # The wire that led to a pin that the net lost is removed from that pin back to the first node that still
 # joins two or more ways. Nothing else of the net is touched. A net left with one pin loses all its wire.
+# A branch that climbs to M5 or above can only be cut below its first held via. That node is returned as a
+# stub, and the router must bring a gained pin of the net to it, or it would be left as a dead end.
 def prune(name, elements, kept_pins, lost_pins, vias):
     if len(kept_pins) <= 1:
-        return [], list(elements)
+        return [], list(elements), []
     edges = defaultdict(set)
     owners = defaultdict(set)
     patches = defaultdict(list)
@@ -310,9 +312,13 @@ def prune(name, elements, kept_pins, lost_pins, vias):
                 edges[first].add(second)
                 edges[second].add(first)
                 owners[frozenset((first, second))].add(number)
+    held = {number for number, element in enumerate(elements) if not open_layers(element, vias)}
+    anchored = {node for pair, numbers in owners.items() if numbers & held for node in pair}
+    anchored |= {node for node, numbers in patches.items() if set(numbers) & held}
     kept_boxes = [box for boxes in kept_pins for box in boxes]
     lost_boxes = [box for boxes in lost_pins for box in boxes]
     removed = set()
+    stubs = set()
     queue = [node for node in nodes if inside(node, lost_boxes) and not inside(node, kept_boxes)]
     if lost_pins and not queue:
         fail(f'{name}: no wire reaches the lost pins')
@@ -322,6 +328,9 @@ def prune(name, elements, kept_pins, lost_pins, vias):
             continue
         live = [other for other in edges[node] if other not in removed]
         if len(live) <= 1:
+            if node in anchored:
+                stubs.add(node)
+                continue
             removed.add(node)
             queue.extend(live)
     dropped = set()
@@ -340,7 +349,7 @@ def prune(name, elements, kept_pins, lost_pins, vias):
                 fail(f'{name}: the cut would shorten "{elements[number]}"')
     kept = [element for number, element in enumerate(elements) if number not in dropped]
     gone = [element for number, element in enumerate(elements) if number in dropped]
-    return kept, gone
+    return kept, gone, sorted(stubs)
 
 
 def pair_contains(a, b, node):
@@ -371,6 +380,7 @@ def command_prune(args):
     start, end, entries, order = net_entries(lines)
     report = open(args.report, 'w')
     held = []
+    dead = []
     for net, net_changes in changes.items():
         if net not in entries:
             continue
@@ -381,19 +391,77 @@ def command_prune(args):
         kept_pins = [pin_boxes(instance, pin, places, cells, dbu) for instance, pin in entry_pins(entries[net])
                      if instance != 'PIN']
         lost_pins = [pin_boxes(instance, pin, places, cells, dbu) for instance, pin in lost]
-        kept, gone = prune(net, elements, kept_pins, lost_pins, vias)
+        kept, gone, stubs = prune(net, elements, kept_pins, lost_pins, vias)
         for element in gone:
             metals, cuts = element_layers(element, vias)
             if not metals <= CHANGE_LAYERS or not cuts <= CHANGE_CUTS:
                 held.append(f'{net}: {element}')
             report.write(f'{net}\tremoved\t{element}\n')
+        gains = [change for change in net_changes if change[0] == 'gained']
+        for layer, x, y in stubs:
+            if not gains:
+                dead.append(f'{net}: {layer} ( {x} {y} )')
+            report.write(f'{net}\tstub\t{layer} {x} {y}\n')
         entries[net] = join_entry(head, kept)
-        print(f'splice: {net} loses {len(gone)} of {len(elements)} wire elements')
+        print(f'splice: {net} loses {len(gone)} of {len(elements)} wire elements' +
+              ''.join(f', stub on {layer} at ( {x} {y} )' for layer, x, y in stubs))
     report.close()
     if held:
         fail('the cut would change a held layer:\n  ' + '\n  '.join(held))
+    if dead:
+        fail('the cut would leave a dead end on a net that gains no pin:\n  ' + '\n  '.join(dead))
     out = lines[:start + 1] + [line for name in order for line in entries[name]] + lines[end:]
     open(args.out, 'w').write('\n'.join(out))
+
+
+# STUB JOINTS
+# The wiring check joins wire by centre lines, so a wire that ends inside a via's enclosure but off its
+# centre is a dead end. The router's ends on a stub's layer inside the stub's pin are moved onto the stub
+# point along their own track, and a via that lands there gets a short wire to it.
+def routed_pin_box(lines, name):
+    start, end = section_bounds(lines, 'PINS')
+    text = ' '.join(lines[start + 1:end])
+    found = re.search(r'-\s+' + re.escape(name) + r'\s.*?\+ LAYER \S+ \(\s*(-?\d+) (-?\d+)\s*\) \(\s*(-?\d+) '
+                      r'(-?\d+)\s*\).*?\+ (?:FIXED|FIRM|PLACED) \(\s*(-?\d+) (-?\d+)\s*\) N ;', text)
+    if not found:
+        fail(f'pin {name} is missing from the routed DEF or not in orientation N')
+    x1, y1, x2, y2, x, y = (int(value) for value in found.groups())
+    return (x + x1, y + y1, x + x2, y + y2)
+
+
+def join_stub(net, elements, stub, pin_box, vias):
+    layer, sx, sy = stub
+    x1, y1, x2, y2 = pin_box
+
+    def in_pin(point):
+        return point != (sx, sy) and x1 <= point[0] <= x2 and y1 <= point[1] <= y2
+
+    def track(point):
+        if point[1] == sy:
+            return f'( {point[0]} {sy} ) ( {sx} * )'
+        if point[0] == sx:
+            return f'( {sx} {point[1]} ) ( * {sy} )'
+        fail(f'{net}: {layer} ( {point[0]} {point[1]} ) is on neither track of the stub')
+
+    joined = []
+    for element in elements:
+        wires, via_edges, patches = parse_element(element, vias)
+        ends = [point for wire_layer, a, b in wires if wire_layer == layer for point in (a, b) if in_pin(point)]
+        landings = [point for bottom, top, point, _ in via_edges if layer in (bottom, top) and in_pin(point)]
+        if not ends and not landings:
+            joined.append(element)
+            continue
+        if ends:
+            if len(wires) != 1 or via_edges or patches:
+                fail(f'{net}: cannot move the end of "{element}" onto the stub')
+            _, a, b = wires[0]
+            a, b = ((sx, sy) if in_pin(a) else a), ((sx, sy) if in_pin(b) else b)
+            joined.append(f'{layer} ( {a[0]} {a[1]} ) ( {b[0]} {b[1]} )')
+        else:
+            joined.append(element)
+        for point in landings:
+            joined.append(f'{layer} {track(point)}')
+    return joined
 
 
 # SPLICE
@@ -411,6 +479,12 @@ def command_splice(args):
     _, _, pruned, pruned_order = net_entries(pruned_lines)
     _, _, routed, _ = net_entries(routed_lines)
     sources = dict(line.split('\t') for line in open(args.routed_nets).read().split('\n') if line)
+    stubs = {}
+    for line in open(args.stubs) if args.stubs else []:
+        net, kind, *place = line.rstrip('\n').split('\t')
+        if kind == 'stub':
+            layer, x, y = place[0].split()
+            stubs[net] = (layer, int(x), int(y))
     lef_vias, _ = read_lefs(args.lef)
     vias = {**lef_vias, **def_vias('\n'.join(start_lines))}
     widths = layer_widths(args.lef)
@@ -428,6 +502,8 @@ def command_splice(args):
                 kept = [element for element in elements if not open_layers(element, vias)]
                 new = [element for element in new if element not in kept]
             else:
+                if net in stubs:
+                    new = join_stub(net, new, stubs[net], routed_pin_box(routed_lines, source), vias)
                 old = [shape for element in elements for shape in plain_shapes(element, widths) or []]
                 new = [element for element in new if not covered(element, old, widths)]
             drawn = [element for element in new if not open_layers(element, vias)]
@@ -517,6 +593,7 @@ step.add_argument('changes')
 step.add_argument('routed_nets')
 step.add_argument('--lef', nargs='+', required=True)
 step.add_argument('--out', required=True)
+step.add_argument('--stubs')
 step = commands.add_parser('compare')
 step.add_argument('start_def')
 step.add_argument('final_def')
