@@ -391,14 +391,38 @@ sweep_interval: tech
 	  --tech $(SI_LAYOUT)/objects/klayout.lyt
 
 # ECO VIEWS AND OWN CHECKS
-# The 1.3 view scripts and own checks run on the ECO's layout folder and the patched copy. The layout is
-# made above, so the views' own dependency on the flow is left out.
+# The 1.3 view scripts and own checks run on the ECO's layout folder and the patched copy. The view
+# scripts' setup names the 1.3 folder, so each runs through in_eco_dir.tcl, which switches it.
 SI_VIEW_DIR   := $(SI_LAYOUT)/views
-SI_MAKE_CHECKS = EQUIV_DESIGN=$(SI_SRC)/design.json EQUIV_WORK=$(SI_CHECKS)/equiv \
+SI_VIEW_RUN    = env ECO_DIR=$(SI_LAYOUT) FLOW_SCRIPT=$(1) $(PNR_RUN) eco/sweep_interval/in_eco_dir.tcl
+SI_VIEW_IN    := eco/sweep_interval/in_eco_dir.tcl $(FLOW_COMMON) constraints/arlb_shift.sdc /opt/signoff/sdc.tcl \
+                 $(SI_LAYOUT)/6_final.odb
+SI_MAKE_CHECKS = EQUIV_DESIGN=$(SI_SRC)/design.json EQUIV_HINTS=$(SI_SYNTH)/hints EQUIV_WORK=$(SI_CHECKS)/equiv \
                  $(MAKE) LAYOUT=$(SI_LAYOUT)/6_final.odb GDS=$(SI_LAYOUT)/6_final.gds CHECKS=$(SI_CHECKS)
 
 sweep-interval-views: sweep_interval
-	$(MAKE) -o gds views FLOW_DIR=$(SI_LAYOUT) VIEW_DIR=$(SI_VIEW_DIR)
+	@$(STAGE) $(SI_LAYOUT)/views_layout.stamp $(SI_LAYOUT)/views_layout.log \
+	  -i flow/arlb/layout_views.tcl $(SI_VIEW_IN) $(SI_LAYOUT)/6_final.spef \
+	  -o $(SI_VIEW_DIR)/arlb.lef $(SI_VIEW_DIR)/arlb_SS.spef $(SI_VIEW_DIR)/arlb_TT.spef $(SI_VIEW_DIR)/arlb_FF.spef \
+	  -- $(call SI_VIEW_RUN,flow/arlb/layout_views.tcl)
+	@for view in $(TIMING_VIEWS); do \
+	  $(STAGE) $(SI_LAYOUT)/views_$$view.stamp $(SI_LAYOUT)/views_$$view.log \
+	    -i flow/arlb/views.tcl $(SI_VIEW_IN) $(SI_VIEW_DIR)/arlb_$${view#*_}.spef -o $(SI_VIEW_DIR)/arlb_$$view.lib \
+	    -- env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(call SI_VIEW_RUN,flow/arlb/views.tcl) || exit 1; \
+	done
+	@for mode in func shift; do \
+	  $(STAGE) $(SI_LAYOUT)/views_$${mode}_sdc.stamp $(SI_LAYOUT)/views_$${mode}_sdc.log \
+	    -i flow/arlb/view_sdc.tcl $(SI_VIEW_IN) $(SI_VIEW_DIR)/arlb_SS.spef \
+	    -o $(SI_VIEW_DIR)/arlb_$$mode.sdc $(SI_REPORTS)/views_sdc_$$mode.rpt \
+	    -- env VIEW_MODE=$$mode $(call SI_VIEW_RUN,flow/arlb/view_sdc.tcl) || exit 1; \
+	done
+	@for view in $(TIMING_VIEWS); do \
+	  $(STAGE) $(SI_LAYOUT)/views_sdc_check_$$view.stamp $(SI_LAYOUT)/views_sdc_check_$$view.log \
+	    -i flow/arlb/view_sdc_check.tcl $(SI_VIEW_IN) $(SI_VIEW_DIR)/arlb_$${view%_*}.sdc \
+	       $(SI_VIEW_DIR)/arlb_$${view#*_}.spef \
+	    -o $(SI_REPORTS)/views_sdc_$$view.rpt \
+	    -- env VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(call SI_VIEW_RUN,flow/arlb/view_sdc_check.tcl) || exit 1; \
+	done
 
 sweep-interval-checks: sweep_interval sweep-interval-synth
 	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(SI_LAYOUT)/6_final.def
