@@ -339,8 +339,8 @@ SI_RUN       = env ECO_DIR=$(SI_LAYOUT) BASE_DIR=$(SI_BASE) PNR_CHECKS=$(PNR_CHE
 SI_HELD      = M1 M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 base
 SI_REPORTS  := $(SI_LAYOUT)/reports
 
-.PHONY: sweep_interval sweep-interval-src sweep-interval-synth sweep-interval-views sweep-interval-checks \
-        sweep-interval-signoff
+.PHONY: sweep_interval sweep-interval-src sweep-interval-synth sweep-interval-picture sweep-interval-views \
+        sweep-interval-checks sweep-interval-signoff
 
 sweep-interval-src:
 	@$(STAGE) $(SI_DIR)/src.stamp $(SI_DIR)/src.log \
@@ -383,12 +383,22 @@ sweep_interval: tech
 	     $(SI_LAYOUT)/eco_4_splice.def $(SI_REPORTS)/eco_changes.tsv \
 	  -o $(SI_LAYOUT)/6_final.odb $(SI_LAYOUT)/6_final.def $(SI_LAYOUT)/6_final.v $(SI_LAYOUT)/6_final.spef \
 	  -- $(SI_RUN) eco/sweep_interval/final.tcl
-	python3 eco/sweep_interval/splice.py compare $(SI_BASE)/6_final.def $(SI_LAYOUT)/6_final.def --lef $(SI_LEFS)
+	python3 eco/sweep_interval/splice.py compare $(SI_BASE)/6_final.def $(SI_LAYOUT)/6_final.def --lef $(SI_LEFS) \
+	  --boxes $(SI_REPORTS)/eco_changed_wires.txt
 	@$(STAGE) $(SI_LAYOUT)/6_final_gds.stamp $(SI_LAYOUT)/6_final_gds.log \
 	  -i flow/stream_gds.sh flow/pin_metal.py $(TECH) $(SI_LAYOUT)/6_final.def -o $(SI_LAYOUT)/6_final.gds \
 	  -- flow/stream_gds.sh $(SI_LAYOUT)/6_final.def $(SI_LAYOUT)/6_final.gds
 	$(PYTHON_EXE) scripts/mask_compare $(SI_BASE)/6_final.gds $(SI_LAYOUT)/6_final.gds $(SI_HELD) \
 	  --tech $(SI_LAYOUT)/objects/klayout.lyt
+
+# The changed wires, drawn from the ECO's DEF. The boxes of the changed nets are the input of
+# scripts/drc_windows --require.
+sweep-interval-picture: sweep_interval
+	@$(STAGE) $(SI_LAYOUT)/picture.stamp $(SI_LAYOUT)/picture.log \
+	  -i eco/sweep_interval/picture.tcl $(TECH) $(SI_LAYOUT)/6_final.def $(SI_REPORTS)/eco_changes.tsv \
+	     $(SI_REPORTS)/eco_changed_wires.txt -o $(SI_LAYOUT)/eco_wires.png \
+	  -- env QT_QPA_PLATFORM=offscreen ECO_DIR=$(SI_LAYOUT) openroad -no_init -no_splash -gui -exit \
+	     eco/sweep_interval/picture.tcl
 
 # ECO VIEWS AND OWN CHECKS
 # The 1.3 view scripts and own checks run on the ECO's layout folder and the patched copy. The view

@@ -540,6 +540,7 @@ def command_compare(args):
     identical = changed = added = 0
     changed_layers = set()
     removed_count = new_count = 0
+    boxes = []
     for name, block in after.items():
         if name not in before:
             added += 1
@@ -548,6 +549,7 @@ def command_compare(args):
                 metals, cuts = element_layers(element, vias)
                 changed_layers |= metals | cuts
                 new_count += 1
+            boxes.append((name, element_box(elements, vias)))
             continue
         if block == before[name]:
             identical += 1
@@ -556,11 +558,13 @@ def command_compare(args):
         _, old = split_entry(before[name])
         _, new = split_entry(block)
         old_set, new_set = set(old), set(new)
-        for element in (old_set - new_set) | (new_set - old_set):
+        differing = sorted((old_set - new_set) | (new_set - old_set))
+        for element in differing:
             metals, cuts = element_layers(element, vias)
             changed_layers |= metals | cuts
         removed_count += len(old_set - new_set)
         new_count += len(new_set - old_set)
+        boxes.append((name, element_box(differing, vias)))
     missing = [name for name in before if name not in after]
     if missing:
         problems.append(f'{len(missing)} nets removed')
@@ -572,9 +576,30 @@ def command_compare(args):
           f'on {" ".join(sorted(changed_layers))}')
     if args.expect is not None and changed + added != args.expect:
         problems.append(f'{changed + added} nets changed or added, {args.expect} expected')
+    if args.boxes:
+        dbu = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+        with open(args.boxes, 'w') as out:
+            for name, box in boxes:
+                if box:
+                    out.write(name.replace('\\', '') + ' ' + ' '.join(f'{value / dbu:.3f}' for value in box) + '\n')
+        print(f'compare: boxes of {len(boxes)} nets\' changed wire in {args.boxes}')
     for problem in problems:
         print(f'compare: {problem}')
     sys.exit(1 if problems else 0)
+
+
+# The box of a set of elements' points, grown by 23 nm (half the widest via enclosure) to cover their metal.
+def element_box(elements, vias):
+    points = []
+    for element in elements:
+        wires, via_edges, patches = parse_element(element, vias)
+        points += [point for _, a, b in wires for point in (a, b)]
+        points += [point for _, _, point, _ in via_edges] + [point for _, point in patches]
+    if not points:
+        return None
+    margin = 23
+    return (min(x for x, _ in points) - margin, min(y for _, y in points) - margin,
+            max(x for x, _ in points) + margin, max(y for _, y in points) + margin)
 
 
 parser = argparse.ArgumentParser()
@@ -599,5 +624,6 @@ step.add_argument('start_def')
 step.add_argument('final_def')
 step.add_argument('--lef', nargs='+', required=True)
 step.add_argument('--expect', type=int)
+step.add_argument('--boxes')
 arguments = parser.parse_args()
 {'prune': command_prune, 'splice': command_splice, 'compare': command_compare}[arguments.command](arguments)
