@@ -161,7 +161,8 @@ check-vt: $(LAYOUT)
 
 # The floorplan and scan check again, on the final layout, where the spares must stand as placed.
 check-final-floorplan: $(LAYOUT)
-	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(LAYOUT_DEF) $(FLOW_DIR)/3_place.def
+	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(LAYOUT_DEF) $(FLOW_DIR)/3_place.def \
+	  $(if $(SPARES_USED),--used $(SPARES_USED))
 
 check-gds: $(GDS)
 	$(PYTHON_EXE) scripts/gds_slvt $(GDS)
@@ -258,7 +259,7 @@ $(BUILD)/signoff/drc_seed%/report.json: gds
 
 sweep-interval-drc: $(addsuffix /report.json,$(SI_DRC_RUNS))
 	$(PYTHON_EXE) scripts/drc_windows 336 $(SI_DRC_RUNS) --map $(BUILD)/signoff/drc_windows_1_3_1.txt \
-	  --require $(SI_REPORTS)/eco_wire_boxes.txt
+	  --require $(SI_REPORTS)/eco_changed_wires.txt
 
 $(BUILD)/signoff/si_drc_seed%/report.json: sweep_interval sweep-interval-synth
 	signoff run signoff/arlb_sweep_interval.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
@@ -408,7 +409,7 @@ SI_VIEW_RUN    = env ECO_DIR=$(SI_LAYOUT) FLOW_SCRIPT=$(1) $(PNR_RUN) eco/sweep_
 SI_VIEW_IN    := eco/sweep_interval/in_eco_dir.tcl $(FLOW_COMMON) constraints/arlb_shift.sdc /opt/signoff/sdc.tcl \
                  $(SI_LAYOUT)/6_final.odb
 SI_MAKE_CHECKS = EQUIV_DESIGN=$(SI_SRC)/design.json EQUIV_HINTS=$(SI_SYNTH)/hints EQUIV_WORK=$(SI_CHECKS)/equiv \
-                 $(MAKE) LAYOUT=$(SI_LAYOUT)/6_final.odb GDS=$(SI_LAYOUT)/6_final.gds CHECKS=$(SI_CHECKS)
+                 SPARES_USED=$(SI_REPORTS)/eco_changes.tsv $(MAKE) LAYOUT=$(SI_LAYOUT)/6_final.odb GDS=$(SI_LAYOUT)/6_final.gds CHECKS=$(SI_CHECKS)
 
 sweep-interval-views: sweep_interval
 	@$(STAGE) $(SI_LAYOUT)/views_layout.stamp $(SI_LAYOUT)/views_layout.log \
@@ -435,7 +436,7 @@ sweep-interval-views: sweep_interval
 	done
 
 sweep-interval-checks: sweep_interval sweep-interval-synth
-	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(SI_LAYOUT)/6_final.def
+	python3 flow/check_floorplan.py $(FLOW_DIR)/2_floorplan.def $(SI_LAYOUT)/6_final.def --used $(SI_REPORTS)/eco_changes.tsv
 	ARLB_TB_OUT=$(abspath $(SI_CHECKS))/tb sh $(SI_SRC)/tb/x_check.sh
 	$(SI_MAKE_CHECKS) checks
 	mkdir -p $(SI_CHECKS)/pins

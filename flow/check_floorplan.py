@@ -167,9 +167,28 @@ def near(a, b, tolerance=0.01):
     return abs(a - b) <= tolerance
 
 
+def used_spares(path):
+    used = set()
+    with open(path) as changes:
+        for line in changes:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise SystemExit("check_floorplan: %s: unreadable line %r" % (path, line))
+            if SPARE.match(fields[2]):
+                used.add(fields[2])
+    if not used:
+        raise SystemExit("check_floorplan: %s names no spare cell" % path)
+    return used
+
+
 def main():
+    # An ECO layout names its changes file, whose spares are wired into the function.
+    used = set()
+    if len(sys.argv) > 2 and sys.argv[-2] == "--used":
+        used = used_spares(sys.argv[-1])
+        del sys.argv[-2:]
     if len(sys.argv) not in (3, 4):
-        raise SystemExit("usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [EARLIER_PLACED_DEF]")
+        raise SystemExit("usage: check_floorplan.py FLOORPLAN_DEF PLACED_DEF [EARLIER_PLACED_DEF] [--used CHANGES]")
     settings = tcl_settings(SETUP)
     lists = tcl_lists(TECH)
     sizes = read_lef_sizes(lists["cell_lefs"] + lists["macro_lefs"])
@@ -334,7 +353,7 @@ def main():
     trace_chains(placed, masters, scan_flops)
 
     # SPARE CELLS
-    check_spares(placed, sizes, read_lef_pins(lists["cell_lefs"]), settings, macro_masters)
+    check_spares(placed, sizes, read_lef_pins(lists["cell_lefs"]), settings, macro_masters, used)
     if len(sys.argv) == 4:
         earlier = Def(sys.argv[3])
         kept = [name for name in earlier.components if SPARE.match(name) or REVISION_TIE.match(name)]
@@ -354,7 +373,7 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def check_spares(design, sizes, lef_pins, settings, macro_masters):
+def check_spares(design, sizes, lef_pins, settings, macro_masters, used):
     words = settings["spare_mix"].strip("{}").split()
     mix = {"%s_ASAP7_75t_R" % size: int(count) for size, count in zip(words[::2], words[1::2])}
     clusters = defaultdict(dict)
@@ -391,7 +410,25 @@ def check_spares(design, sizes, lef_pins, settings, macro_masters):
                 drivers[net] = inst
     untied = []
     driven = []
+    unknown = sorted(used - set(spares))
+    check(not unknown, "every spare that the ECO names is placed%s"
+          % (": not " + " ".join(unknown[:4]) if unknown else ""))
+    wired = []
+    for name in sorted(used & set(spares)):
+        master = spares[name]
+        for pin, direction in lef_pins.get(master, {}).items():
+            net = pins_of[name].get(pin)
+            tie = drivers.get(net)
+            if direction == "INPUT" and (net is None or (tie and spares[tie].startswith("TIE"))):
+                wired.append("%s/%s" % (name, pin))
+            elif direction == "OUTPUT" and (net is None or len(design.nets[net]) < 2):
+                wired.append("%s/%s" % (name, pin))
+    if used:
+        check(not wired, "%d spares wired in by the ECO, inputs off the ties and outputs loaded%s"
+              % (len(used), ": not " + " ".join(wired[:4]) if wired else ""))
     for name, master in sorted(spares.items()):
+        if name in used:
+            continue
         cluster = SPARE.match(name).group(1)
         for pin, direction in lef_pins.get(master, {}).items():
             net = pins_of[name].get(pin)
@@ -405,9 +442,9 @@ def check_spares(design, sizes, lef_pins, settings, macro_masters):
                     inst in spares and SPARE.match(inst).group(1) == cluster for inst, _ in loads)
                 if loads and not tie_loads:
                     driven.append("%s/%s" % (name, pin))
-    check(spares and not untied, "every spare input tied in its own cluster%s"
+    check(spares and not untied, "every free spare input tied in its own cluster%s"
           % (": not " + " ".join(untied[:4]) if untied else ""))
-    check(spares and not driven, "every spare output open%s" % (": not " + " ".join(driven[:4]) if driven else ""))
+    check(spares and not driven, "every free spare output open%s" % (": not " + " ".join(driven[:4]) if driven else ""))
 
     # Distance from the cells of the function
     centres = {}
