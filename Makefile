@@ -397,7 +397,7 @@ sweep_interval: tech
 sweep-interval-picture: sweep_interval
 	@$(STAGE) $(SI_LAYOUT)/picture.stamp $(SI_LAYOUT)/picture.log \
 	  -i eco/sweep_interval/picture.tcl $(TECH) $(SI_LAYOUT)/6_final.def $(SI_REPORTS)/eco_changes.tsv \
-	     $(SI_REPORTS)/eco_changed_wires.txt -o $(SI_LAYOUT)/eco_wires.png \
+	     $(SI_REPORTS)/eco_changed_wires.txt -o $(SI_LAYOUT)/eco_wires.png $(SI_LAYOUT)/routed_1_3_1.png \
 	  -- env QT_QPA_PLATFORM=offscreen ECO_DIR=$(SI_LAYOUT) openroad -no_init -no_splash -gui -exit \
 	     eco/sweep_interval/picture.tcl
 

@@ -6,28 +6,64 @@ west side, the packet builder on its east side and the fabric receive side acros
 outline was fixed at RTL freeze: the die is 206.82 x 159.57 um (33,002 um2) and the core 204.66 x 157.41 um.
 Signals use M1 to M7, and M8 and M9 carry only the supply mesh. Port behaviour is specified in *Interface*.
 
-Release 1.2 is the 1.10 GHz speed grade of the block: the function of release 1.1, ``PATH_MASK`` included,
-implemented again with ``clk_core`` at 0.909 ns. It drops into the chip in the place of 1.1. For the chip it
-changes only the items below. Ports, pins, pin order, outline, supply, scan ports and chain count are those
-of 1.1, and the pin tables of the 1.2 layout equal the 1.1 tables.
+Release 1.3 is the 1.10 GHz block of release 1.2 with spare cells and a metal revision built into its base
+layers, and release 1.3.1 is the first metal-only change on the routed 1.3 database. Release 1.3.1 is the one
+handed off. Both drop into the chip in the place of 1.2. Ports, pins, pin order, outline, supply, scan
+ports and chain count are those of 1.2, and the pin tables of both layouts equal the 1.2 tables.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Change in 1.2
-   * - Core clock
-     - 1.10 GHz (0.909 ns) at SS, against 1.05 GHz (0.952 ns) in 1.0 and 1.1
+     - Change in 1.3 and 1.3.1
+   * - Function
+     - ``REVISION`` at ``0x0000F`` (read-only) reads ``0x00001300`` in 1.3 and ``0x00001301`` in 1.3.1. In
+       1.3.1 ``SWEEP_INTERVAL`` resets to 268 in place of 256 (section Revision and metal changes)
    * - Clock arrival
-     - the mean arrival at the port registers stays within 10 ps of 1.1's at SS and FF (table under Clocks),
-       so the chip's clock balance does not change
+     - the mean arrival at the port registers stays within 10 ps of 1.1's at SS and FF (table under Clocks).
+       The metal change leaves the clock tree as it is
    * - Scan chains
-     - chain lengths and output polarities follow the new stitching (table under Scan)
+     - chain lengths and output polarities follow the new stitching of 1.3 (table under Scan). Spare flops
+       are on no chain
    * - Power
-     - about 87.6 mW on the workload at 1.10 GHz, against 84.4 mW in 1.1 (table under Power)
+     - the spares are tied and switch nothing (table under Power)
    * - Views
-     - every hand-off view is written from the 1.2 layout (table under Hand-off views)
+     - every hand-off view is written from the 1.3.1 layout (table under Hand-off views)
+
+Revision and metal changes
+--------------------------
+
+Software tells the releases apart by ``REVISION``. Bits ``[15:8]`` hold the base revision, which changes with
+every release that needs new base masks. Bits ``[7:0]`` hold the metal revision, which counts the metal-only
+changes on that base. Each metal revision bit has a tie-high and a tie-low cell side by side at the
+configuration read mux, and its net is joined to one of them in the wiring, so a bit changes with the metal
+masks alone.
+
+The base holds 36 clusters of 20 RVT spare cells (720 cells) spread so that every standard cell lies within
+30 um of a cluster (*Floorplan implementation*, section Spare cells). A cluster holds three INVx1, an
+INVx2, three NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XOR2x2, an AND2x2, an OR2x2, a
+BUFx2, a BUFx4, an SDFHx1 and a tie-high and a tie-low cell. Spare inputs are tied low and outputs are open.
+The spare flops have their clock tied low, are no sinks of the clock tree and are on no scan chain.
+
+Release 1.3.1 changes the wiring only. It uses three spares (``spare_band1_inv_0``, ``spare_band1_or2_0``
+and ``spare_band0_or2_0``), so that ``SWEEP_INTERVAL`` bits 2 and 3 load 1 in reset, and moves metal
+revision bit 0 to its tie-high cell. The change was made by script on the routed 1.3 database. Every other
+net was held as it was, the new connections were routed on M2 to M4 only, and the new wire was spliced into
+the 1.3 DEF. No cell was added, removed, moved or resized.
+
+.. list-table:: Masks of release 1.3.1 against 1.3
+   :header-rows: 1
+
+   * - Masks
+     - 1.3.1
+   * - M2, M3, M4, V1, V2, V3
+     - new: 165 wire and via elements added and 20 removed on 10 nets
+   * - M1, M5 to M9, V4 to V8
+     - unchanged as masks (``scripts/mask_compare``). The new V1 vias stand on the cells' M1 pins, inside
+       their M1 shapes
+   * - base layers (wells, diffusion, poly, contacts, fill cells)
+     - unchanged, with every cell in its 1.3 place
 
 Ports and pin sides
 -------------------

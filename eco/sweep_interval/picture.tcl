@@ -50,3 +50,26 @@ foreach inst [dict keys $cells] {
   select -type Inst -name $inst -highlight 2
 }
 save_image -area $area -resolution 0.01 $eco_dir/eco_wires.png
+
+# WHOLE DIE
+# The 1.3.1 layout at full size: macros, the spare clusters, the three spares in use and the changed nets.
+set die [[ord::get_db_block] getDieArea]
+set die_area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
+gui::clear_highlights -1
+gui::clear_selections
+gui::set_display_controls "Layers/*" visible true
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+select -type Inst -name "*u_macro" -highlight 3
+select -type Inst -name "spare_*" -highlight 0
+foreach inst [dict keys $cells] {
+  select -type Inst -name $inst -highlight 2
+}
+dict for {net new} $nets {
+  select -type Net -name $net -highlight 1
+}
+save_image -area $die_area -resolution 0.1 $eco_dir/routed_1_3_1.png
+save_image -area $die_area -resolution 0.35 $eco_dir/routed_1_3_1_small.png
