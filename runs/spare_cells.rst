@@ -97,9 +97,87 @@ intake branch happened to be early.
      - 0
      - +6.4 / +4.6
 
-The flow as committed fails ``make check-clock`` at SS by 0.9 ps. The 40-cluster run passes, but only
-because of where its tree happened to split, so it was not taken. The fix belongs to the clock tree: it
-must come out at or before its aim, so that the root delay sets the port registers' arrival again.
+The flow with the spares released failed ``make check-clock`` at SS by 0.9 ps. The 40-cluster run passes,
+but only because of where its tree happened to split, so it was not taken.
+
+Tree settings
+-------------
+
+The tree had to come out earlier, so that the root delay could set the arrival again. We tried the tree
+builder's settings that bear on its depth and drive, each on the same netlist and placement, with the full
+flow to the routed layout (df46deb holds the one taken).
+
+.. list-table:: Core tree after tree synthesis, and the routed port registers against 1.1
+   :header-rows: 1
+
+   * - Setting (spares released)
+     - Path depth
+     - Mean after the tree (ps)
+     - Port registers SS / FF (ps)
+     - Setup SS (ps)
+   * - 45 ps slew aim, BUFx12f and BUFx16f (as above)
+     - 6 to 7
+     - 253.2
+     - +10.9 / +8.5
+     - +20.2
+   * - 40 ps slew aim
+     - 6 to 8
+     - not kept (latency 259.0 to 284.6)
+     - +11.7 / not run
+     - not read
+   * - 50 ps slew aim
+     - 6 to 7
+     - 257.7
+     - +12.9 / not run
+     - not read
+   * - 55 ps slew aim
+     - 6 to 7
+     - 251.6
+     - +10.1 / not run
+     - not read
+   * - sink clusters of at most 40
+     - 6 to 7
+     - not kept (latency 249.8 to 282.9)
+     - +12.9 / not run
+     - not read
+   * - BUFx24 root and upper levels, 45 ps slew aim
+     - 6 to 7
+     - not kept (latency 255.3 to 296.2)
+     - the route check stopped on -0.7 ps of hold
+     - not read
+   * - inverters beside the buffers
+     - 6 to 7
+     - 253.2 (inverters not used)
+     - +10.9 / not run
+     - not read
+   * - inverters only
+     - 9 to 13
+     - 323.7 to 343.4 (range)
+     - the stage stopped: a macro pin found no register leaf
+     - none
+   * - non-default rules on every level
+     - 6 to 7
+     - 253.2
+     - +11.0 / not run
+     - +16.5
+   * - BUFx24 root and upper levels, 50 ps slew aim
+     - 5 to 7
+     - 253.0
+     - +8.2 / +5.7
+     - +8.2
+   * - the same with non-default rules on every level
+     - 5 to 7
+     - 253.0
+     - +8.9 / +6.6
+     - +9.7
+
+Only the BUFx24 root, with the looser aim, brought the intake branch in. Its paths are five to seven
+buffers deep, the core skew at SS is 37.7 ps against 27 ps before (limit 60 ps), and setup in the flow's
+extraction falls to +8.2 ps (sign-off: +19.6 ps at SS, hold +6.4 ps at FF, ``--only slack,electrical``).
+The ``clk_link`` port registers read +3.9 ps at SS and +9.2 ps at FF, close to the window at FF. The mean
+after the tree stays at 253 ps, so the root delay still cannot pull the tree earlier, and the margin to the
+10 ps window rests on where the tree splits, as before. The same layout came out of runs at 4 and at 8
+threads and of a clean clone (DEF md5 ``ddca915669348ff97391d3eba66d631b``).
 
 What was checked
 ----------------
