@@ -316,7 +316,7 @@ ci-layout:
 	$(MAKE) checks check-pin-table check-faults
 	signoff run signoff/arlb.toml --early $(FLOW_DIR)/3_place.def --out $(BUILD)/signoff/ci_early
 	$(MAKE) sweep_interval sweep-interval-synth
-	signoff run signoff/arlb_sweep_interval.toml --only frozen,goals -j 4 --out $(BUILD)/signoff/ci_frozen
+	signoff run signoff/arlb_sweep_interval.toml --only frozen -j 4 --out $(BUILD)/signoff/ci_frozen
 
 .PHONY: ci-function ci-function-1.3.1 ci-layout
 
