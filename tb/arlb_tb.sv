@@ -3592,6 +3592,10 @@ module arlb_tb;
     desc_rec late_route;
     ack_auto = 1'b0;
     ag_clear();
+
+    // The sweep is off for these routes. A sweep step that delays the first route's issue leaves the
+    // two issues three cycles apart, where the cost may still miss the decision.
+    set_reg(A_CTRL, 0);
     set_reg(A_INFLIGHT_SHIFT, 0);
     set_reg(A_BIAS + 0, 0);
     for (int p = 0; p < PATHS; p++) begin
@@ -3617,6 +3621,7 @@ module arlb_tb;
       $display("inflight: route %0d cycles behind a decision took path %0d", late_route.acc_edge - early_route.acc_edge,
                late_route.out[134:132]);
     end
+    set_reg(A_CTRL, 1);
     audit();
     ack_auto = 1'b1;
   endtask

@@ -247,7 +247,8 @@ and S1 to S6 the cases of the second review, in the order of the design review p
      - R4
    * - ``inflight``
      - coalesced runs and credits with in-flight reads every 50 cycles. Routes one to six cycles behind a
-       decision that changes their choice. A group with path 3 as its only valid path, so that two
+       decision that changes their choice, with the sweep off so that no sweep step stalls the issue
+       between them. A group with path 3 as its only valid path, so that two
        decisions and a credit meet on one counter. A counter driven to saturation and emptied by one
        credit.
      - R6, R7
