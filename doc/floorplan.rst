@@ -115,12 +115,15 @@ the mean arrival at the port registers stays within 10 ps of 1.1's at SS and FF.
      - Value
      - Reason
    * - Tree buffers
-     - ``BUFx12f`` and ``BUFx16f`` (LVT), ``BUFx16f`` at the root
-     - with the slew aim below they keep the core tree at 1.1's depth of six to seven buffers. 1.0 and 1.1
-       also allowed ``BUFx4`` and ``BUFx8``.
+     - ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` (LVT), ``BUFx24`` at the root
+     - 1.2 used ``BUFx12f`` and ``BUFx16f`` with ``BUFx16f`` at the root. With the spares of 1.3 that tree
+       came out 8 ps past its aim and put the intake registers 10.9 ps after 1.1's at SS. The stronger
+       root and upper levels give paths of five to seven buffers and bring them to +8.2 ps
+       (``runs/spare_cells.rst``). 1.0 and 1.1 also allowed ``BUFx4`` and ``BUFx8``.
    * - Slew aim at the register pins
-     - 45 ps
-     - with the libraries' own aim the core tree had a level more than 1.1's and came out about 20 ps later
+     - 50 ps (45 ps in 1.2)
+     - with the libraries' own aim the core tree had a level more than 1.1's and came out about 20 ps later.
+       The 45 ps aim of 1.2 left the BUFx24 root with 0.7 ps of negative hold after routing
    * - Skew aim
      - 50 ps
      - against the 60 ps limit
@@ -147,8 +150,12 @@ While the mean arrival at SS is earlier than the aim by more than half the delay
 (by more than the 4 ps tolerance before the first), one more root buffer is inserted between the clock
 port and its tree, and the mean is measured again. A tree that is already at or past its aim is left as it
 is, and the step stops with an error after eight buffers. The SDC is then read again, so that the port
-delays count from the tree's new mean. In the 1.2 runs so far the core tree has needed no root buffer and
-the link tree one.
+delays count from the tree's new mean. In the 1.2 and 1.3 runs so far the core tree has needed no root
+buffer and the link tree one. In 1.3 the core tree comes out at 253 ps, past its aim, so its arrival at the
+port registers rests on where the tree splits, and the clock script is what holds it.
+
+The spare cells are released for the tree build and fixed again before the legalization that follows,
+because the builder keeps its cells clear of fixed cells and took a level more with the spares fixed.
 
 Pins
 ----

@@ -152,7 +152,7 @@ its registers with at most 380 ps of insertion delay at SS and at most 60 ps of 
 treat ``clk_core`` as a sink with the mean insertion below. The macro clock pins hang on the same register
 tree.
 
-.. list-table:: Clock arrival from the clock pin, release 1.2 layout (``make check-clock``)
+.. list-table:: Clock arrival from the clock pin, release 1.3 and 1.3.1 layouts (``make check-clock``)
    :header-rows: 1
 
    * - Clock and sinks
@@ -161,20 +161,20 @@ tree.
      - Mean at FF
      - Range at FF
    * - ``clk_core``, 12,810 registers
-     - 240.0 ps
-     - 229.0 to 252.3 ps
-     - 143.9 ps
-     - 135.3 to 153.7 ps
+     - 244.9 ps
+     - 231.5 to 269.1 ps
+     - 147.6 ps
+     - 138.1 to 165.6 ps
    * - ``clk_core``, 28 macro clock pins
-     - 246.6 ps
-     - 232.1 to 254.9 ps
-     - 148.6 ps
-     - 136.3 to 155.0 ps
+     - 258.7 ps
+     - 244.6 to 267.5 ps
+     - 158.0 ps
+     - 145.7 to 165.0 ps
    * - ``clk_link``, 686 registers
-     - 122.3 ps
-     - 117.0 to 125.5 ps
-     - 73.7 ps
-     - 70.7 to 75.9 ps
+     - 126.3 ps
+     - 123.0 to 129.1 ps
+     - 78.2 ps
+     - 75.1 to 81.1 ps
 
 These figures come from the project's clock report, with extracted wires and no derate. The chip's tree is
 balanced to 1.1, so the report also compares two means with 1.1 at each corner, and each must stay within
@@ -189,26 +189,30 @@ mean that sign-off takes as the reference of the port budgets.
      - ``clk_core`` FF
      - ``clk_link`` SS
      - ``clk_link`` FF
-   * - port registers, 1.2 (clock report)
-     - 239.9 ps
-     - 142.9 ps
-     - 122.3 ps
-     - 73.8 ps
+   * - port registers, 1.3 and 1.3.1 (clock report)
+     - 242.5 ps
+     - 144.4 ps
+     - 126.3 ps
+     - 78.2 ps
    * - port registers, 1.1 (clock report)
      - 234.3 ps
      - 138.7 ps
      - 122.4 ps
      - 69.0 ps
-   * - port budgets' reference, 1.2 (sign-off)
-     - 231.7 ps
-     - 140.5 ps
-     - 118.2 ps
-     - 72.0 ps
+   * - port budgets' reference, 1.3 and 1.3.1 (sign-off)
+     - 236.6 ps
+     - 144.2 ps
+     - 123.0 ps
+     - 76.9 ps
    * - port budgets' reference, 1.1 (sign-off)
      - 228.7 ps
      - 137.4 ps
      - 118.1 ps
      - 67.1 ps
+
+The ``clk_link`` figures at FF lie 9.2 ps (port registers) and 9.8 ps (budgets' reference) after 1.1's,
+inside the 10 ps window by little. The core tree's root and upper levels are BUFx24 cells since 1.3
+(*Floorplan implementation*, section Clock tree).
 
 The port registers take no useful skew and keep the block's common latency. The link tree has one buffer
 between the ``clk_link`` pin and its root, which brings it to 1.1's arrival (*Floorplan implementation*,
