@@ -141,6 +141,23 @@ Runs
      - 0
      - 0
      - 10,492
+   * - 1.3 with the BUFx24 root and a 50 ps slew aim (release 1.3 layout)
+     - final and GDS
+     - +8.2 (sign-off +19.6)
+     - 0
+     - +8.8 (FF; sign-off +6.4)
+     - 1 edge
+     - 0
+     - 10,435
+   * - 1.3.1, metal change on the 1.3 layout (``release1_3.rst``)
+     - final and GDS
+     - +8.2 (sign-off +19.6)
+     - 0
+     - +8.8 (FF; sign-off +6.4)
+     - 1.3's
+     - 0
+     - 10,435
+
 The first placed runs missed the clock inside the sequence unit (about 30 gate levels from the stage-3
 result flags into the queue counters). Setup repair after placement took the worst slack to -24.2 ps, and
 later settings reached +7.2 ps with ideal clocks. With the frozen RTL and the final flow, placement reads
@@ -253,6 +270,15 @@ Sign-off runs
      - the same DEF
      - SIGNOFF PASS (28 checks, record within bounds), every own script passed, hand-off written
      - ``signoff/release1_2_release.txt``, ``handoff_1_2/``
+   * - whole run of 1.3, working tree before the bench's inflight fix
+     - 1.3 6_final, DEF md5 ``ddca9156...``
+     - SIGNOFF PASS (record compared with 1.2's row)
+     - ``signoff/whole13_first.txt``
+   * - whole run of 1.3.1, working tree
+     - 1.3.1 6_final on that layout, DEF md5 ``20710f31...``
+     - SIGNOFF FAIL: record (no row for ``arlb_sweep_interval`` yet); frozen open on ``layer/M1``
+     - ``signoff/whole131_first.txt``
+
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'
 mean. Flops and macros together then spanned 60.0 ps at SS, the whole window. With BUFx12f they span
