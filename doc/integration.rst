@@ -273,33 +273,28 @@ scan ports.
 
 Chains are stitched by location after global placement. Every ``scan_out`` leaves through a port buffer.
 The SDFH flops have only an inverted output, so a chain of odd length delivers its pattern inverted at
-``scan_out``. The 1.2 layout is stitched afresh, with the ``PATH_MASK`` flops among the others, so the
-chains hold the same 12,799 core flops as 1.1 but in other places. Chain 0 is now the one of 799 flops, where
-it was chain 13 in 1.1:
+``scan_out``. The 1.3 layout is stitched afresh, and its chains come out with the lengths and output
+polarities of 1.2. The 36 spare flops are on no chain. The metal change of 1.3.1 leaves every chain as it
+is.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Length in 1.2
-     - Output in 1.2
-     - Change from 1.1
+     - Length in 1.3 and 1.3.1
+     - Output
+     - Change from 1.2
    * - 0
      - ``clk_core``
      - 799
      - inverted
-     - one flop less, was true
-   * - 1 to 12, 14, 15
+     - none
+   * - 1 to 15
      - ``clk_core``
      - 800
      - true
      - none
-   * - 13
-     - ``clk_core``
-     - 800
-     - true
-     - one flop more, was inverted
    * - 16
      - ``clk_link``
      - 672
@@ -341,6 +336,9 @@ At 32 um that bound leaves 1.2 points of margin. At 50 um it fails at the foot o
 where the lowest row of VSS bumps is 32 um away. We therefore keep the request at 32 um on each rail over
 the block. All three figures rest on the typical-only SRAM Liberty and are estimates.
 
+On the 1.3 and 1.3.1 layouts the workload case reads 1.29% on VDD at 87.5 mW in the recorded sign-off runs.
+The spares are tied and switch nothing, so the full-rate cases of 1.2 were not run again.
+
 The static drop inside the block is at most 3% per rail, measured from its bump sites down to the cells. The
 chip's own drop, from the supply to those bump sites, adds to it, so the chip budget must leave room for the
 block's 3%.
@@ -348,12 +346,14 @@ block's 3%.
 Hand-off views
 --------------
 
-``make handoff`` collects the views and reports of release 1.2 into ``build/handoff/arlb/``, from the final
-layout and its whole sign-off run, with a manifest that gives each file's size and SHA-256. It fails when a
-file is missing or empty, when the sign-off run judged another DEF or GDS, and when that run did not end in
-SIGNOFF PASS. ``make signoff`` runs it last. The LEF, pins and outline equal 1.1's, while the netlist, the
-SPEF, the timing models and the written SDC are those of the 1.2 layout. The 1.0 and 1.1 views come from
-``make signoff`` at their own commits. None of it is committed.
+``make handoff`` collects the views and reports of release 1.3.1 into ``build/handoff/arlb/``, from the
+ECO's final layout and its whole sign-off run, with a manifest that gives each file's size and SHA-256. It
+fails when a file is missing or empty, when the sign-off run judged another DEF or GDS, and when that run did
+not end in SIGNOFF PASS, or in SIGNOFF OPEN with every open item under a ``tool:`` row of ``tb/pending``.
+1.3.1 ends OPEN on one such row (section Sign-off status), and its manifest gives that verdict. ``make
+signoff`` runs it last. The LEF, pins and outline equal 1.2's, while the netlist, the SPEF, the timing
+models and the written SDC are those of the 1.3.1 layout. The views of earlier releases come from ``make
+signoff`` at their own commits. None of it is committed.
 
 .. list-table::
    :header-rows: 1

@@ -881,6 +881,18 @@ revision becomes 1. Nothing else in the function changes.
 The change uses spare cells only. No cell is added, removed, moved or resized, and the wiring changes only
 on M2 to M4 and V1 to V3. M1, M5 to M9, V4 to V8 and every base layer, fill included, stay as in 1.3.
 
+Results
+~~~~~~~
+
+The 1.3 layout meets every target of 1.2 with the spares in: +19.6 ps of setup at SS and +6.4 ps of hold at
+FF at sign-off, port registers within 8.2 ps (``clk_core``) and 9.2 ps (``clk_link``) of 1.1's arrival, and
+every cell within 26.83 um of a spare cluster. The clock tree needed a BUFx24 root to keep the intake
+registers within 10 ps of 1.1 (*Floorplan implementation*, section Clock tree). The metal change of 1.3.1
+uses three spares and rewires ten nets on M2 to M4 and V1 to V3. Its layout keeps every cell, the clock
+tree and every other mask, and meets the same timing. Sign-off's frozen check counts the change's new V1
+vias as M1 changes, although the M1 mask is unchanged, so 1.3.1 stands open on that item (README, section
+What is closed and what is open).
+
 Open items
 ~~~~~~~~~~
 
