@@ -481,18 +481,20 @@ the GDS to the same 30% floor as ``vt_mix`` holds the DEF.
 Sign-off status
 ---------------
 
-Release 1.2 passes its whole sign-off run at 0.909 ns in both modes at every corner, with the outline of RTL
-freeze as a goal, recorded from a clean clone of 596ee84 (``runs/signoff/release1_2_record.txt``) and with the release bars
-from a clean clone of the release commit 0082713 (``runs/signoff/release1_2_release.txt``), and every own
-script passes on its layout. Releases 1.0 and 1.1 passed theirs at 0.952 ns (records in
-``runs/signoff/``).
+Release 1.3 passes its whole sign-off run at 0.909 ns in both modes at every corner, recorded from a clean
+clone of c67af77 (``runs/signoff/release1_3_record.txt``), and every own script passes on its layout. In
+the same ``make signoff`` release 1.3.1 passes every check but one item: sign-off's frozen ``layer/M1``
+counts the change's ten new V1 vias as M1 changes, although their M1 enclosures lie inside the cells' M1
+pins and the merged M1 mask is unchanged (``scripts/mask_compare``). That item stands open as a ``tool:``
+row, so **1.3.1 is not signed off**, and neither release has been run with the release bars yet. Release
+1.2 (0082713) stays the signed-off block at 1.10 GHz. Releases 1.0 and 1.1 passed theirs at 0.952 ns
+(records in ``runs/signoff/``).
 
 Three margins are small or rest on estimates:
 
-- Every SRAM path is timed with the typical-only views and a 10% derate, and the worst setup path of 1.2
-  (+24.1 ps at SS) starts at a sequence bank's read data. An SRAM's write data has 12.2 ps of hold at FF.
-- Hold at FF is 6.8 ps at sign-off, on a scan shift path from ``scan_in[14]`` (1.1: 9.1 ps). Flat timing
-  at the chip level can read hold inside a block a few ps worse than the block alone does, and 6.8 ps
-  leaves little room for that.
-- The ``clk_core`` port registers arrive 5.6 ps after 1.1's at SS and 4.2 ps at FF, inside the 10 ps that
-  the chip's balance allows.
+- Every SRAM path is timed with the typical-only views and a 10% derate. Setup at SS has 19.6 ps and hold
+  at FF 6.4 ps at sign-off (1.2: 24.1 and 6.8 ps). Flat timing at the chip level can read hold inside a
+  block a few ps worse than the block alone does, and 6.4 ps leaves little room for that.
+- The ``clk_link`` port registers arrive 9.2 ps after 1.1's at FF, and sign-off's budget reference is 9.8 ps
+  after 1.1's there, inside the 10 ps that the chip's balance allows by little.
+- The ``clk_core`` port registers arrive 8.2 ps after 1.1's at SS and 5.7 ps at FF.
