@@ -278,6 +278,11 @@ Sign-off runs
      - 1.3.1 6_final on that layout, DEF md5 ``20710f31...``
      - SIGNOFF FAIL: record (no row for ``arlb_sweep_interval`` yet); frozen open on ``layer/M1``
      - ``signoff/whole131_first.txt``
+   * - 1.3 and 1.3.1 ``make signoff`` with ``--record``, from a clean clone of c67af77
+     - the same two DEFs
+     - 1.3 SIGNOFF PASS (27 checks); 1.3.1 SIGNOFF OPEN (27 checks passed, frozen ``layer/M1`` open on a
+       ``tool:`` row); every own script passed on both layouts; hand-off of 1.3.1 written; 112 minutes
+     - ``signoff/release1_3_record.txt``, ``handoff_1_3_1/``
 
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'
@@ -310,3 +315,8 @@ the release hand-off, copied from ``build/handoff/arlb/`` of the release run. ``
 release 1.1, from the release run of 1362aab, and ``handoff_1_2/`` for release 1.2. ``routed_1_2.png`` and
 ``routed_1_2_small.png`` are the routed 1.2 layout. ``fold.rst`` records the fold of 1.1 into the sources, and
 ``release1_2_closure.rst`` the runs that closed 1.2.
+``routed_1_3_1.png`` and ``routed_1_3_1_small.png`` show the whole 1.3.1 die with the spare clusters, the
+spares in use and the changed nets, and ``eco_1_3_1_wires.png`` the changed wiring alone, drawn by ``make
+sweep-interval-picture`` from the DEF of md5 ``20710f31...``. ``spare_cells.rst`` records the spares and
+the clock tree of 1.3, ``release1_3.rst`` the metal change, and ``handoff_1_3_1/`` holds the manifest and
+reports of the 1.3.1 hand-off from the recorded run.

@@ -2,16 +2,32 @@ name,figure,value
 arlb,bench_cycles,8332
 arlb,bench_decisions_per_cycle,1.85
 arlb,bench_latency_cycles,7
-arlb,cell_area_um2,10319.9
+arlb,cell_area_um2,10434.6
 arlb,core_area_um2,32215.5
 arlb,die_area_um2,33002.3
 arlb,excepted_endpoints,1244
 arlb,exceptions,10
-arlb,hold_slack_ns,0.006838
+arlb,hold_slack_ns,0.006422
 arlb,max_delays_ns,0.909
 arlb,period_ns,0.909
-arlb,power_mw,87.5513
-arlb,setup_slack_ns,0.024095
-arlb,synth_cells,53807
+arlb,power_mw,87.5343
+arlb,setup_slack_ns,0.01959
+arlb,synth_cells,54113
 arlb,timed_endpoints,59874
-arlb,wire_length_um,612415
+arlb,wire_length_um,622870
+arlb_sweep_interval,bench_cycles,8333
+arlb_sweep_interval,bench_decisions_per_cycle,1.86
+arlb_sweep_interval,bench_latency_cycles,7
+arlb_sweep_interval,cell_area_um2,10434.6
+arlb_sweep_interval,core_area_um2,32215.5
+arlb_sweep_interval,die_area_um2,33002.3
+arlb_sweep_interval,excepted_endpoints,1244
+arlb_sweep_interval,exceptions,10
+arlb_sweep_interval,hold_slack_ns,0.006422
+arlb_sweep_interval,max_delays_ns,0.909
+arlb_sweep_interval,period_ns,0.909
+arlb_sweep_interval,power_mw,87.5463
+arlb_sweep_interval,setup_slack_ns,0.01959
+arlb_sweep_interval,synth_cells,53758
+arlb_sweep_interval,timed_endpoints,59874
+arlb_sweep_interval,wire_length_um,622956
