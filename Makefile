@@ -254,14 +254,16 @@ SI_DRC_RUNS  = $(addprefix $(BUILD)/signoff/si_drc_seed,$(DRC_SEEDS))
 drc-windows: $(addsuffix /report.json,$(DRC_RUNS))
 	$(PYTHON_EXE) scripts/drc_windows 336 $(DRC_RUNS) --map $(BUILD)/signoff/drc_windows_1_3.txt
 
-$(BUILD)/signoff/drc_seed%/report.json: gds
+# A seed's run is kept while the layout it judged stands, so only missing or older runs are made again.
+# The layout must be built first (make final, make sweep_interval).
+$(BUILD)/signoff/drc_seed%/report.json: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/arlb.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
 
 sweep-interval-drc: $(addsuffix /report.json,$(SI_DRC_RUNS))
 	$(PYTHON_EXE) scripts/drc_windows 336 $(SI_DRC_RUNS) --map $(BUILD)/signoff/drc_windows_1_3_1.txt \
 	  --require $(SI_REPORTS)/eco_changed_wires.txt
 
-$(BUILD)/signoff/si_drc_seed%/report.json: sweep_interval sweep-interval-synth
+$(BUILD)/signoff/si_drc_seed%/report.json: $(SI_LAYOUT)/6_final.gds $(SI_SYNTH)/arlb.v
 	signoff run signoff/arlb_sweep_interval.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
 
 # BENCH AT OTHER CORE PERIODS
