@@ -389,7 +389,9 @@ IR, layers, bench runs, CI time) held. Each of the five findings below was taken
      - The forty-seed set on each layout, with the record giving where the undrawn windows lie, and a check
        that the windows holding the ECO's changed wires were drawn.
      - ``make drc-windows`` on 1.3 and ``make sweep-interval-drc`` on 1.3.1 (``scripts/drc_windows`` with
-       ``--map`` and ``--require``)
+       ``--map`` and ``--require``): seeds 1 to 10 on each layout, 225 of 336 windows with the recorded
+       draws, every changed wire of 1.3.1 in a checked window. The forty seeds were not reached
+       (``runs/drc_windows.rst``)
    * - H5
      - The scan swap runs before placement and the spares come after it, so a spare flop of the kind
        synthesis maps to has no scan input. A later ECO that adds a register would break full scan.
