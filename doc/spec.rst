@@ -890,7 +890,7 @@ every cell within 26.83 um of a spare cluster. The clock tree needed a BUFx24 ro
 registers within 10 ps of 1.1 (*Floorplan implementation*, section Clock tree). The metal change of 1.3.1
 uses three spares and rewires ten nets on M2 to M4 and V1 to V3. Its layout keeps every cell, the clock
 tree and every other mask, and meets the same timing. Sign-off's frozen check counts the change's new V1
-vias as M1 changes, although the M1 mask is unchanged, so 1.3.1 stands open on that item (README, section
+vias as M1 changes, although the M1 mask is unchanged, so 1.3.1 stands open on that item (*Trelleborg-ARLB*, section
 What is closed and what is open).
 
 Open items
