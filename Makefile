@@ -263,8 +263,8 @@ sweep-interval-drc: $(addsuffix /report.json,$(SI_DRC_RUNS))
 	$(PYTHON_EXE) scripts/drc_windows 336 $(SI_DRC_RUNS) --map $(BUILD)/signoff/drc_windows_1_3_1.txt \
 	  --require $(SI_REPORTS)/eco_changed_wires.txt
 
-$(BUILD)/signoff/si_drc_seed%/report.json: $(SI_LAYOUT)/6_final.gds $(SI_SYNTH)/arlb.v
-	signoff run signoff/arlb_sweep_interval.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
+# The ECO layout's seed rule stands after the ECO's variables (below), since a pattern rule's
+# prerequisites are expanded where it is read.
 
 # BENCH AT OTHER CORE PERIODS
 # The bench passes, with every gate complete, at core periods other than the design's. bench-periods runs
@@ -341,6 +341,10 @@ SI_LEFS      = $(shell echo 'source $(TECH); puts [join [concat $$tech_lef $$cel
 SI_RUN       = env ECO_DIR=$(SI_LAYOUT) BASE_DIR=$(SI_BASE) PNR_CHECKS=$(PNR_CHECKS) $(PNR_RUN)
 SI_HELD      = M1 M5 M6 M7 M8 M9 V4 V5 V6 V7 V8 base
 SI_REPORTS  := $(SI_LAYOUT)/reports
+
+# A seed's DRC run on the ECO layout (see DRC WINDOWS).
+$(BUILD)/signoff/si_drc_seed%/report.json: $(SI_LAYOUT)/6_final.gds $(SI_SYNTH)/arlb.v
+	signoff run signoff/arlb_sweep_interval.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
 
 .PHONY: sweep_interval sweep-interval-src sweep-interval-synth sweep-interval-picture sweep-interval-views \
         sweep-interval-checks sweep-interval-signoff
