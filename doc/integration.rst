@@ -484,7 +484,7 @@ Sign-off status
 Release 1.3 passes its whole sign-off run at 0.909 ns in both modes at every corner, recorded from a clean
 clone of c67af77 (``runs/signoff/release1_3_record.txt``), and every own script passes on its layout. In
 the same ``make signoff`` release 1.3.1 passes every check but one item: sign-off's frozen ``layer/M1``
-counts the change's ten new V1 vias as M1 changes, although their M1 enclosures lie inside the cells' M1
+takes the change's V1 vias (nine new and six gone, by place) as M1 shapes, although their M1 enclosures lie inside the cells' M1
 pins and the merged M1 mask is unchanged (``scripts/mask_compare``). That item stands open as a ``tool:``
 row, so **1.3.1 is not signed off**, and neither release has been run with the release bars yet. Release
 1.2 (0082713) stays the signed-off block at 1.10 GHz. Releases 1.0 and 1.1 passed theirs at 0.952 ns

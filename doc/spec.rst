@@ -889,8 +889,8 @@ FF at sign-off, port registers within 8.2 ps (``clk_core``) and 9.2 ps (``clk_li
 every cell within 26.83 um of a spare cluster. The clock tree needed a BUFx24 root to keep the intake
 registers within 10 ps of 1.1 (*Floorplan implementation*, section Clock tree). The metal change of 1.3.1
 uses three spares and rewires ten nets on M2 to M4 and V1 to V3. Its layout keeps every cell, the clock
-tree and every other mask, and meets the same timing. Sign-off's frozen check counts the change's new V1
-vias as M1 changes, although the M1 mask is unchanged, so 1.3.1 stands open on that item (*Trelleborg-ARLB*, section
+tree and every other mask, and meets the same timing. Sign-off's frozen check takes the change's V1 vias
+as M1 shapes, although the M1 mask is unchanged, so 1.3.1 stands open on that item (*Trelleborg-ARLB*, section
 What is closed and what is open).
 
 Open items
@@ -903,5 +903,11 @@ Open items
   not cure it. A cure (lane 1 taking the first tied path downwards from the shared pointer's previous path)
   changes the one-cycle pointer loop across both lanes, which is an RTL change for a later base and no
   metal fix.
+- The base has no via on a spare's output pin, nor on the free pin of a revision tie pair. Every spare
+  that a metal change uses therefore needs a new V1 via on M1 (1.3.1: three spare outputs and a tie-high),
+  which sign-off's frozen check counts as an M1 change (above). A via left on its place under another net
+  is not counted, as a mock of the 1.3 layout showed. A later base could carry a V1 via and an M2 landing
+  on each spare output and each free tie pin, and a change could keep the tie vias on the spare inputs
+  that it uses; a change would then need no new V1 via. That is a base change, not open to a metal fix.
 
 .. include:: units/bench.rst

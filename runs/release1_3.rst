@@ -82,11 +82,16 @@ Every check of the whole run passed but one item. Sign-off's frozen ``layer/M1``
         eco_si_in_reset (VIA12 new at 34.263 59.445), eco_si_reset_value_2 (VIA12 new at 57.294 59.175),
         eco_si_reset_value_3 (VIA12 new at 34.533 59.625) and 5 more
 
-A diff of the M1 entries of the two DEFs shows ten new and seven removed VIA12s and nothing else. Where a
-new via stands where a removed one stood, the item counts no change. A VIA12's M1 enclosure (18 x 22 nm)
+A diff of the M1 entries of the two DEFs shows ten new and seven removed VIA12s, net by net, and nothing
+else; by place, nine VIA12s are new and six gone, and one stayed on its place under another net. Where a
+new via stands where a removed one stood, the item counts no change: a mock of the 1.3 DEF with one tie
+via handed to another net at its place passed the item, and one with that via deleted failed it (``VIA12
+gone``), so the item compares via places, not nets. Five of the new vias stand on spare inputs, each 36 to
+108 nm along the pin from the tie via that it replaced; the other four (three spare outputs and the
+tie-high of revision bit 0) have no via under them in the base. A VIA12's M1 enclosure (18 x 22 nm)
 stands inside the 18 nm M1 pin bar of the cell, so the M1 mask is the same, as ``scripts/mask_compare``
-shows. Every connection to a spare's pin needs a V1 via, so no metal-only change that uses a spare passes
-the item while V1 may change. It stands open in ``tb/pending`` with a ``tool:`` reason. The ``except`` list
+shows. A spare's output pin carries no via in the 1.3 base, so every metal-only change that uses a
+spare needs a new V1 via and fails the item while V1 may change. It stands open in ``tb/pending`` with a ``tool:`` reason. The ``except`` list
 of the frozen table was tried on a mock base: it exempts the named nets from every layer item, M5 to M9
 included, so it was not used.
 
