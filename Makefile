@@ -250,9 +250,16 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 2
 DRC_JOBS  ?= 3
 DRC_RUNS     = $(addprefix $(BUILD)/signoff/drc_seed,$(DRC_SEEDS))
 SI_DRC_RUNS  = $(addprefix $(BUILD)/signoff/si_drc_seed,$(DRC_SEEDS))
+# DRC_MORE names further finished run folders (a whole run's, say) and DRC_PRIOR a map that an earlier
+# make drc-windows wrote, for seeds whose folders were not kept; both count into the map.
+DRC_MORE  ?=
+DRC_PRIOR ?=
+SI_DRC_MORE ?=
+drc_prior = $(addprefix --prior ,$(1))
 
 drc-windows: $(addsuffix /report.json,$(DRC_RUNS))
-	$(PYTHON_EXE) scripts/drc_windows 336 $(DRC_RUNS) --map $(BUILD)/signoff/drc_windows_1_3.txt
+	$(PYTHON_EXE) scripts/drc_windows 336 $(DRC_RUNS) $(DRC_MORE) $(call drc_prior,$(DRC_PRIOR)) \
+	  --map $(BUILD)/signoff/drc_windows_1_3.txt
 
 # A seed's run is kept while the layout it judged stands, so only missing or older runs are made again.
 # The layout must be built first (make final, make sweep_interval).
@@ -260,8 +267,8 @@ $(BUILD)/signoff/drc_seed%/report.json: $(FLOW_DIR)/6_final.gds
 	signoff run signoff/arlb.toml --only drc --seed $* -j $(DRC_JOBS) --out $(@D)
 
 sweep-interval-drc: $(addsuffix /report.json,$(SI_DRC_RUNS))
-	$(PYTHON_EXE) scripts/drc_windows 336 $(SI_DRC_RUNS) --map $(BUILD)/signoff/drc_windows_1_3_1.txt \
-	  --require $(SI_REPORTS)/eco_changed_wires.txt
+	$(PYTHON_EXE) scripts/drc_windows 336 $(SI_DRC_RUNS) $(SI_DRC_MORE) $(call drc_prior,$(DRC_PRIOR)) \
+	  --map $(BUILD)/signoff/drc_windows_1_3_1.txt --require $(SI_REPORTS)/eco_changed_wires.txt
 
 # The ECO layout's seed rule stands after the ECO's variables (below), since a pattern rule's
 # prerequisites are expanded where it is read.
