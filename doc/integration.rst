@@ -486,8 +486,10 @@ clone of c67af77 (``runs/signoff/release1_3_record.txt``), and every own script 
 the same ``make signoff`` release 1.3.1 passes every check but one item: sign-off's frozen ``layer/M1``
 takes the change's V1 vias (nine new and six gone, by place) as M1 shapes, although their M1 enclosures lie inside the cells' M1
 pins and the merged M1 mask is unchanged (``scripts/mask_compare``). That item stands open as a ``tool:``
-row, so **1.3.1 is not signed off**, and neither release has been run with the release bars yet. Release
-1.2 (0082713) stays the signed-off block at 1.10 GHz. Releases 1.0 and 1.1 passed theirs at 0.952 ns
+row, so **1.3.1 is not signed off**. With the release bars (``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone of a9a750c, ``runs/signoff/release1_3_release.txt``) 1.3 passed again, and 1.3.1 ended SIGNOFF
+FAIL on that item alone, since those bars admit nothing open. Release 1.2 (0082713) stays the signed-off
+block at 1.10 GHz, and 1.3 is the signed-off base for metal changes. Releases 1.0 and 1.1 passed theirs at 0.952 ns
 (records in ``runs/signoff/``).
 
 Three margins are small or rest on estimates:

@@ -283,6 +283,13 @@ Sign-off runs
      - 1.3 SIGNOFF PASS (27 checks); 1.3.1 SIGNOFF OPEN (27 checks passed, frozen ``layer/M1`` open on a
        ``tool:`` row); every own script passed on both layouts; hand-off of 1.3.1 written; 112 minutes
      - ``signoff/release1_3_record.txt``, ``handoff_1_3_1/``
+   * - 1.3 and 1.3.1 ``make signoff`` with the release bars, from a clean clone of a9a750c, then ``make
+       sweep-interval-checks`` in the same clone
+     - the same two DEFs
+     - 1.3 SIGNOFF PASS (28 checks, record within bounds), every own script passed; 1.3.1 SIGNOFF FAIL on
+       frozen ``layer/M1`` alone (28 checks passed), which stopped the run before its own scripts; those
+       then passed; 2 hours 5 minutes
+     - ``signoff/release1_3_release.txt``
 
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'

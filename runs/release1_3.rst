@@ -102,8 +102,13 @@ The equivalence checker, given the same netlist against the 1.3 RTL, answered no
 its diagnosis also listed 1,851 registers without a partner, so the hints of the other synthesis may be part
 of that answer.
 
-What was not run
-----------------
+With the release bars
+---------------------
 
-The runs with the release bars were not made for 1.3 or 1.3.1. The DRC seeds reached 10 of the forty on each
-layout (``drc_windows.rst``).
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of a9a750c with an empty build folder rebuilt
+both DEFs byte for byte (md5 ``ddca9156...`` and ``20710f31...``). 1.3 gave SIGNOFF PASS (28 checks, the
+record within its bounds) and every own script passed on it. 1.3.1 gave SIGNOFF FAIL on the frozen
+``layer/M1`` item alone, with the same ten nets, since the release bars admit no open item; its other 28
+checks passed. The failure stopped the ``make signoff`` before the 1.3.1 own scripts and the hand-off;
+``make sweep-interval-checks``, run next in the same clone, passed them. Excerpt:
+``signoff/release1_3_release.txt``.
