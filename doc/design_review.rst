@@ -389,8 +389,9 @@ IR, layers, bench runs, CI time) held. Each of the five findings below was taken
      - The forty-seed set on each layout, with the record giving where the undrawn windows lie, and a check
        that the windows holding the ECO's changed wires were drawn.
      - ``make drc-windows`` on 1.3 and ``make sweep-interval-drc`` on 1.3.1 (``scripts/drc_windows`` with
-       ``--map`` and ``--require``): seeds 1 to 10 on each layout, 225 of 336 windows with the recorded
-       draws, every changed wire of 1.3.1 in a checked window. The forty seeds were not reached
+       ``--map``, ``--require`` and ``--prior``): seeds 1 to 40 on each layout, all clean, 269 of 336
+       windows with the whole runs' draws, the 67 others over the path bank bodies; every changed wire of
+       1.3.1 in a checked window. Seeds 1 to 10 count through their recorded map
        (``runs/drc_windows.rst``)
    * - H5
      - The scan swap runs before placement and the spares come after it, so a spare flop of the kind

@@ -327,4 +327,5 @@ spares in use and the changed nets, and ``eco_1_3_1_wires.png`` the changed wiri
 sweep-interval-picture`` from the DEF of md5 ``20710f31...``. ``spare_cells.rst`` records the spares and
 the clock tree of 1.3, ``release1_3.rst`` the metal change, and ``handoff_1_3_1/`` holds the manifest and
 reports of the 1.3.1 hand-off from the recorded run. ``drc_windows.rst`` records the DRC seed runs of both
-layouts and where the unchecked windows lie.
+layouts and where the unchecked windows lie, and ``drc_windows_seeds1_10.txt`` holds the map of seeds 1 to 10,
+whose run folders were not kept.
