@@ -335,3 +335,34 @@ the 1.2 layout, and seeds 2 and 3 by ``make mutant-draws DRAWS="2 3"`` at 008271
 The survivors are the seven sites above. The lane's line numbers moved by the path mask's lines, which the
 fold put into ``rtl/arlb_lane.sv`` (``arlb_lane.sv:249``, ``:88`` and ``:102`` in the 1.0 file). No
 survivor is new, so no new trace was made. The bench is locked for this release, so no test was added.
+
+Release 1.3
+-----------
+
+The same three draws on the 1.3 tree (with ``REVISION``) at 0.909 ns: sign-off's draw in the whole runs of
+the 1.3 layout (recorded and release runs), and seeds 2 and 3 by ``make -j2 mutant-draws DRAWS="2 3"
+DRAW_JOBS=5`` at 4c458fe, whose RTL, bench and sign-off configuration are those of c67af77 (only a
+reason in ``tb/pending`` differs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - sign-off
+     - 28 of 30
+     - 19 of 20
+     - 26 (``arlb_cdc_fifo.sv:65``), 32 (``arlb_lane.sv:262``), 111 (``arlb_seq.sv:413``)
+   * - seed 2
+     - 29 of 30
+     - 20 of 20
+     - 10 (``arlb_sync.sv:12``)
+   * - seed 3
+     - 30 of 30
+     - 17 of 20
+     - 101 (``arlb_reset_sync.sv:11``), 102 (``arlb_lane.sv:89``), 104 (``arlb_lane.sv:103``)
+
+The survivors are the seven sites of 1.2, at the same lines, and no survivor is new, so no new trace was
+made. The patched 1.3.1 tree was drawn only by sign-off's own draw (28 of 30, 19 of 20).
