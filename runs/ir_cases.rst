@@ -145,3 +145,41 @@ counts every SRAM at 3.14 mW or more.
 
 The 1.1 bump sites hold the block at 1.10 GHz with 1.2 points of margin on the bound. The 50 um case fails as
 before, so the 32 um request stands unchanged.
+
+Release 1.3
+-----------
+
+``make ir-cases`` on the 1.3 layout (DEF md5 ``ddca915669348ff97391d3eba66d631b``) at 4c458fe, with the same
+bump sites as for 1.2 written by ``signoff/ir_cases.py``. The lowest sequence bank of the 1.3 whole run (the
+release run of a9a750c, ``power/instances.tsv``) draws 1.534 mW, as on 1.2, so ``SEQ_BANK_LOWEST_MW`` keeps
+its value. The spare cells are tied and switch nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - VDD drop
+     - VSS drop
+     - Verdict
+   * - workload, 32 um (1.3 release run, 87.5 mW)
+     - 1.29%, 9.04 mV at ``_062334_`` (199.5, 48.3)
+     - 0.91%, 6.36 mV at ``_071085_`` (199.5, 16.2)
+     - pass
+   * - every bank at full rate, 32 um
+     - 1.76%, 12.3 mV at ``clkbuf_leaf_75_clk_core`` (199.4, 16.5)
+     - 1.15%, 8.03 mV at ``_071085_`` (199.5, 16.2)
+     - pass
+   * - every bank at full rate, 50 um
+     - 2.13%, 14.9 mV at ``_062334_`` (199.5, 48.3)
+     - 3.47%, 24.3 mV at ``_071085_`` (199.5, 16.2)
+     - fail
+
+.. code-block:: text
+
+   signoff run build/signoff_cases/arlb_full32.toml --only ir -j 3 --out build/signoff/ir_full32
+   PASS  ir           2 of 2 items passed, 1130 s
+   signoff run build/signoff_cases/arlb_full50.toml --only ir -j 3 --out build/signoff/ir_full50
+   FAIL  ir           1 of 2 items passed, 1147 s
+
+At the requested 32 um sites 1.3 holds the bound at full rate with 1.2 points of margin, as 1.2 did. The
+50 um case fails as before (VSS 3.47% against 3.28% on 1.2), so the 32 um request stands unchanged.
