@@ -148,6 +148,8 @@ module arlb
   logic             writer_claim;
   pend_t            pending [PEND_SLOTS];
   logic             path_init_done;
+  logic [1:0]       config_accepted;
+  logic             config_issued;
 
   arlb_table_writer #(.LANES(LANES)) u_table_writer (
     .clk               (clk_core),
@@ -157,6 +159,8 @@ module arlb
     .cfg_entry_group   (cfg_entry_group),
     .cfg_entry_data    (cfg_entry_data),
     .cfg_entry_ready   (cfg_entry_ready),
+    .config_accepted   (config_accepted),
+    .config_issued     (config_issued),
     .cong_count        (cong_count),
     .cong_entries      (cong_entries),
     .cong_pop          (cong_pop),
@@ -210,7 +214,9 @@ module arlb
     .issue_valid         (issue_valid),
     .issue_desc          (issue_desc),
     .issue_config_ok     (issue_config_ok),
-    .issue_config_entry  (issue_config_entry)
+    .issue_config_entry  (issue_config_entry),
+    .config_accepted     (config_accepted),
+    .config_issued       (config_issued)
   );
 
   // LANES AND THEIR PATH BANKS

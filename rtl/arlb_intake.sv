@@ -38,7 +38,11 @@ module arlb_intake
   output logic [LANES-1:0]        issue_valid,
   output logic [LANES-1:0][127:0] issue_desc,
   output logic                    issue_config_ok,  // lane 0: address fits its kind
-  output logic                    issue_config_entry
+  output logic                    issue_config_entry,
+
+  // CONFIG WRITE ORDER
+  output logic [1:0]              config_accepted,  // config writes accepted at this edge
+  output logic                    config_issued     // a config write issues at this edge
 );
 
   localparam int DEPTH = 8;
@@ -104,6 +108,11 @@ module arlb_intake
 
   assign issue_config_ok    = head_config_write ? (head_writable || head_entry) : (head_register || head_entry);
   assign issue_config_entry = head_entry;
+
+  // CONFIG WRITE ORDER
+  assign config_accepted = desc_ready ? {1'b0, desc_valid[0] && desc_data[1:0] == KIND_CFG_WR}
+                                      + {1'b0, desc_valid[1] && desc_data[129:128] == KIND_CFG_WR} : 2'd0;
+  assign config_issued   = issue && head_config_write;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin

@@ -14,6 +14,10 @@ module arlb_table_writer
   input  entry_t           cfg_entry_data,
   output logic             cfg_entry_ready,
 
+  // CONFIG WRITE ORDER FROM THE INTAKE
+  input  logic [1:0]       config_accepted,
+  input  logic             config_issued,
+
   // NOTIFICATIONS FROM THE LINK FIFO
   input  logic [3:0]       cong_count,
   input  cong_t            cong_entries [PEND_SLOTS-1],
@@ -72,6 +76,7 @@ module arlb_table_writer
   logic             other_waits;      // registered to keep the crossing count off cfg_entry_ready
   logic             head_valid;
   logic             head_dropped;
+  logic             head_superseded;
   logic             take_config;
   logic             take_sweep;
   logic             take_notify;
@@ -82,6 +87,18 @@ module arlb_table_writer
   logic             sweep_wrap;
   logic             sweep_due;
   logic [7:0]       sweep_row;
+
+  logic [7:0]             accepted_count;     // config writes accepted, any address
+  logic [7:0]             accepted_one;
+  logic [7:0]             accepted_two;
+  logic [7:0]             issued_count;
+  logic [7:0]             op_number;          // config writes issued ahead of the operation
+  logic                   op_config_busy;
+  logic [3:0]             stamped_count;
+  logic [7:0]             stamp [LINK_DEPTH];
+  logic [7:0]             stamp_now [LINK_DEPTH];
+  logic [LINK_DEPTH-1:0]  superseded;
+  logic [LINK_DEPTH-1:0]  superseded_now;
 
   logic [PEND_SLOTS-1:0] pending_valid;
   logic                  engine_sets_all;
@@ -97,16 +114,17 @@ module arlb_table_writer
   // because the intake can present a config write only while writer_claim is low.
   // A config write yields once to a waiting sweep step or notification to avoid a stream
   // of config writes starving them.
-  assign head_valid   = (cong_count != 4'd0);
-  assign head_dropped = head_valid & (cong_entries[0].path > 3'd5);
+  assign head_valid      = (cong_count != 4'd0);
+  assign head_dropped    = head_valid & (cong_entries[0].path > 3'd5);
+  assign head_superseded = head_valid & superseded[0];
 
   assign cfg_entry_ready = (state == IDLE) & ~(config_last & other_waits);
   assign take_config     = cfg_entry_valid & cfg_entry_ready;
   assign take_sweep      = (state == IDLE) & sweep_due & ~take_config;
-  assign take_notify     = (state == IDLE) & head_valid & ~head_dropped & ~sweep_due & ~take_config;
+  assign take_notify     = (state == IDLE) & head_valid & ~head_dropped & ~head_superseded & ~sweep_due & ~take_config;
   assign take            = take_config | take_sweep | take_notify;
 
-  assign cong_pop = take_notify | head_dropped;
+  assign cong_pop = take_notify | head_dropped | head_superseded;
 
   always_comb begin
     state_next = state;
@@ -131,7 +149,7 @@ module arlb_table_writer
     end else begin
       state        <= state_next;
       config_last  <= take ? take_config : config_last;
-      other_waits  <= sweep_due | (head_valid & ~head_dropped);
+      other_waits  <= sweep_due | (head_valid & ~head_dropped & ~head_superseded);
       init_row     <= init_row + {7'd0, state == INIT};
       init_done    <= (state_next != INIT);
       writer_claim <= (state_next == INIT) | (state_next == READ) | (state_next == WRITE);
@@ -141,11 +159,12 @@ module arlb_table_writer
   // OPERATION REGISTERS
   always_ff @(posedge clk) begin
     if (take_config) begin
-      op       <= OP_CONFIG;
-      op_group <= cfg_entry_group;
-      op_path  <= cfg_entry_path;
-      op_banks <= PATHS'(1) << cfg_entry_path;
-      op_entry <= cfg_entry_data;
+      op        <= OP_CONFIG;
+      op_number <= issued_count;
+      op_group  <= cfg_entry_group;
+      op_path   <= cfg_entry_path;
+      op_banks  <= PATHS'(1) << cfg_entry_path;
+      op_entry  <= cfg_entry_data;
     end else if (take_sweep) begin
       op       <= OP_SWEEP;
       op_group <= {sweep_row, 2'b00};
@@ -259,6 +278,71 @@ module arlb_table_writer
     end
   end
 
+  // CONFIG WRITE ORDER
+  // A notification that the core first sees in the synchronized count after edge e is applied
+  // before every config write accepted at e - 1 or later, and after every earlier one. Each entry
+  // of the FIFO is stamped with the number of config writes accepted up to e - 2. A config write
+  // of the same entry whose own number is not below the stamp supersedes it: the notification
+  // leaves the pending set and is popped without a write, as if applied just ahead of the write.
+  // Numbers are compared modulo 256, and stamps and config writes in flight lie far closer.
+  assign op_config_busy = (state == READ || state == WAIT || state == WRITE) && (op == OP_CONFIG);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accepted_count <= '0;
+      accepted_one   <= '0;
+      accepted_two   <= '0;
+      issued_count   <= '0;
+    end else begin
+      accepted_count <= accepted_count + {6'd0, config_accepted};
+      accepted_one   <= accepted_count;
+      accepted_two   <= accepted_one;
+      issued_count   <= issued_count + {7'd0, config_issued};
+    end
+  end
+
+  function automatic logic not_below(input logic [7:0] number, input logic [7:0] stamp_value);
+    return 8'(number - stamp_value) < 8'd128;
+  endfunction
+
+  always_comb begin
+    for (int k = 0; k < LINK_DEPTH; k++) begin
+      logic in_count;
+      logic take_hit;
+      logic op_hit;
+
+      in_count     = 4'(k) < cong_count;
+      stamp_now[k] = (4'(k) >= stamped_count) ? accepted_two : stamp[k];
+      take_hit     = take_config && not_below(issued_count, stamp_now[k])
+                  && cfg_entry_group == cong_entries[k].group && cfg_entry_path == cong_entries[k].path;
+      op_hit       = op_config_busy && not_below(op_number, stamp_now[k])
+                  && op_group == cong_entries[k].group && op_path == cong_entries[k].path;
+      superseded_now[k] = in_count && (superseded[k] || take_hit || op_hit);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stamped_count <= '0;
+      superseded    <= '0;
+    end else begin
+      stamped_count <= cong_count - {3'd0, cong_pop};
+      for (int k = 0; k < LINK_DEPTH; k++) begin
+        if (cong_pop) begin
+          superseded[k] <= (k + 1 < LINK_DEPTH) ? superseded_now[(k + 1) % LINK_DEPTH] : 1'b0;
+        end else begin
+          superseded[k] <= superseded_now[k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LINK_DEPTH; k++) begin
+      stamp[k] <= (cong_pop && k + 1 < LINK_DEPTH) ? stamp_now[(k + 1) % LINK_DEPTH] : stamp_now[k];
+    end
+  end
+
   // PENDING SET
   // Loaded from the state before the edge, so an entry moving from the FIFO head into the
   // engine is always in one of the two. Slot 0 stays valid until the edge after the write.
@@ -268,7 +352,7 @@ module arlb_table_writer
     end else begin
       pending_valid[0] <= (state == READ || state == WAIT || state == WRITE) && (op != OP_SWEEP);
       for (int k = 0; k < LINK_DEPTH; k++) begin
-        pending_valid[k+1] <= (4'(k) < cong_count) && (cong_entries[k].path <= 3'd5);
+        pending_valid[k+1] <= (4'(k) < cong_count) && (cong_entries[k].path <= 3'd5) && !superseded_now[k];
       end
     end
   end
@@ -306,7 +390,7 @@ module arlb_table_writer
       stat_cong_applied <= 1'b0;
       stat_cong_dropped <= 1'b0;
     end else begin
-      stat_cong_applied <= take_notify;
+      stat_cong_applied <= take_notify | head_superseded;
       stat_cong_dropped <= head_dropped;
     end
   end
@@ -315,6 +399,12 @@ module arlb_table_writer
   always_ff @(posedge clk) begin
     if (rst_n && take_config) begin
       assert (cfg_entry_path <= 3'd5) else $error("config write of path %0d", cfg_entry_path);
+    end
+    for (int k = 0; k < LINK_DEPTH; k++) begin
+      if (rst_n && 4'(k) < cong_count) begin
+        assert (8'(issued_count - stamp_now[k] + 8'd64) < 8'd128)
+          else $error("notification stamp %0d too far from config write %0d", stamp_now[k], issued_count);
+      end
     end
   end
 
