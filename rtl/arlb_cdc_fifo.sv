@@ -20,12 +20,12 @@ module arlb_cdc_fifo #(
   localparam int DEPTH = 8;
 
   logic [WIDTH-1:0] words [DEPTH];
-  logic [3:0]       wr_pointer;
-  logic [3:0]       wr_pointer_next;
   logic [3:0]       wr_gray;
-  logic [3:0]       wr_gray_next;
+  logic [3:0]       wr_pointer;         // decoded from wr_gray
   logic [3:0]       wr_gray_after_push;
+  logic [3:0]       wr_toggle;          // the one bit that a push changes
   logic [3:0]       wr_full_gray;
+  logic             wr_room;
   logic [3:0]       rd_gray_at_wr;
   logic [3:0]       rd_pointer;
   logic [3:0]       rd_pointer_next;
@@ -34,22 +34,31 @@ module arlb_cdc_fifo #(
   logic [3:0]       wr_pointer_at_rd;
 
   // WRITE POINTER
-
-  assign wr_pointer_next = wr_pointer + {3'b000, wr_push};
-  assign wr_gray_next    = wr_pointer_next ^ (wr_pointer_next >> 1);
-
-  always_ff @(posedge wr_clk) begin
-    if (!wr_rst_n) begin
-      wr_pointer <= '0;
-      wr_gray    <= '0;
-    end else begin
-      wr_pointer <= wr_pointer_next;
-      wr_gray    <= wr_gray_next;
+  // The Gray pointer is the only write-side state that a push changes, and a push changes exactly
+  // one of its bits. A push that the flops see differently at one edge, as when a reset clears the
+  // port ready close to the edge, therefore either moves the pointer by one or leaves it.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      wr_pointer[i] = ^(wr_gray >> i);
     end
   end
 
+  assign wr_gray_after_push = (wr_pointer + 4'd1) ^ ((wr_pointer + 4'd1) >> 1);
+  assign wr_toggle          = wr_gray ^ wr_gray_after_push;
+
   always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
+    if (!wr_rst_n) begin
+      wr_gray <= '0;
+    end else begin
+      wr_gray <= wr_gray ^ (wr_toggle & {4{wr_push}});
+    end
+  end
+
+  // WORDS
+  // The slot at the write pointer is not yet covered by the pointer that the core sees, so it is
+  // written at every edge with room, and a push only publishes it.
+  always_ff @(posedge wr_clk) begin
+    if (wr_room) begin
       words[wr_pointer[2:0]] <= wr_data;
     end
   end
@@ -62,9 +71,9 @@ module arlb_cdc_fifo #(
 
   // Both outcomes come from registers and the push only selects, because the link valid
   // arrives 560 ps into the cycle.
-  assign wr_gray_after_push = (wr_pointer + 4'd1) ^ ((wr_pointer + 4'd1) >> 1);
-  assign wr_full_gray       = {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]};
-  assign wr_has_room        = wr_push ? (wr_gray_after_push != wr_full_gray) : (wr_gray != wr_full_gray);
+  assign wr_full_gray = {~rd_gray_at_wr[3:2], rd_gray_at_wr[1:0]};
+  assign wr_room      = wr_gray != wr_full_gray;
+  assign wr_has_room  = wr_push ? (wr_gray_after_push != wr_full_gray) : wr_room;
 
   // READ POINTER
   assign rd_pointer_next = rd_pointer + {3'b000, rd_pop};

@@ -37,6 +37,9 @@ module arlb_link_rx
 
   logic                  link_core_rst_n;
   logic                  link_port_rst_n;
+  logic                  port_open;           // both reset pins high
+  logic                  cong_ready_held;
+  logic                  ack_ready_held;
   logic                  cong_has_room;
   logic                  ack_has_room;
   logic                  cong_push;
@@ -63,19 +66,24 @@ module arlb_link_rx
   );
 
   // PORT READIES
-  // Cleared without a clock edge so that they fall as soon as either reset pin is asserted.
+  // The flops hold the readies low until the port's reset synchronizer releases them. The pins
+  // themselves close the readies and the pushes as soon as either reset is asserted, through a
+  // gate whose delay the crossing constraints bound, rather than through two clear arcs.
   always_ff @(posedge clk_link or negedge link_port_rst_n) begin
     if (!link_port_rst_n) begin
-      lnk_cong_ready <= 1'b0;
-      lnk_ack_ready  <= 1'b0;
+      cong_ready_held <= 1'b0;
+      ack_ready_held  <= 1'b0;
     end else begin
-      lnk_cong_ready <= cong_has_room & link_core_rst_n;
-      lnk_ack_ready  <= ack_has_room & link_core_rst_n;
+      cong_ready_held <= cong_has_room & link_core_rst_n;
+      ack_ready_held  <= ack_has_room & link_core_rst_n;
     end
   end
 
-  assign cong_push = lnk_cong_valid & lnk_cong_ready;
-  assign ack_push  = lnk_ack_valid & lnk_ack_ready;
+  assign port_open      = rst_core_n & rst_link_n;
+  assign lnk_cong_ready = cong_ready_held & port_open;
+  assign lnk_ack_ready  = ack_ready_held & port_open;
+  assign cong_push      = lnk_cong_valid & lnk_cong_ready;
+  assign ack_push       = lnk_ack_valid & lnk_ack_ready;
 
   // NOTIFICATION FIFO
   arlb_cdc_fifo #(.WIDTH(CONG_WIDTH)) u_cong_fifo (
