@@ -111,7 +111,7 @@ module arlb_config
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_enable     <= 1'b1;
-      sweep_interval <= 16'd256;
+      sweep_interval   <= 16'd268;
       stale_age        <= 6'd32;
       default_cost     <= 8'd255;
       inflight_shift   <= 5'd8;

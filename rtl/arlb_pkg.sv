@@ -40,7 +40,7 @@ package arlb_pkg;
   localparam logic [3:0]  A_ENTRY_SPACE    = 4'h1;        // address[19:16]
 
   // REVISION
-  localparam logic [7:0]  BASE_REVISION    = 8'h13;
+  localparam logic [7:0]  BASE_REVISION    = 8'h14;
   localparam logic [7:0]  METAL_REVISION   = 8'h00;       // wiring of the tie pairs
 
   // Path entry, 16 bits
