@@ -16,7 +16,7 @@ FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/li
 
 .PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
         routed-picture views checks check-final-floorplan check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean \
-        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases
+        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases check-push-split
 
 all: place picture check-floorplan
 
@@ -182,6 +182,14 @@ pin-table: gds
 
 check-pin-table: pin-table
 	git diff --exit-code -- $(PIN_FILES)
+
+# PUSH SPLIT
+# A push that the write-side flops of a crossing FIFO see differently at one link edge must leave one of the
+# two next states. PUSH_SPLIT_RTL names another copy of the FIFO to prove.
+PUSH_SPLIT_RTL ?= rtl/arlb_cdc_fifo.sv
+
+check-push-split:
+	scripts/push_split $(PUSH_SPLIT_RTL)
 
 # FAULTS IN THE OWN CHECKS
 # Each own check is run once on a damaged copy of its input and must fail.
