@@ -103,7 +103,9 @@ Ports
      - both
      - chains 0 to 15 on ``clk_core``, chain 16 on ``clk_link``
 
-``scan_out`` is driven low by the RTL. The chains are stitched in the layout.
+``scan_out`` is driven low by the RTL. The chains are stitched in the layout. Transfers on the functional
+ports while ``scan_en`` is high are outside the rules on this page, and the state of the block is lost. Both
+resets, each at least its minimum length, must follow a shift before functional use.
 
 Descriptor
 ----------
@@ -317,7 +319,7 @@ writes.
    * - ``0x00001``
      - ``SWEEP_INTERVAL``
      - rw
-     - 256
+     - 268 (256 up to 1.3)
      - ``[15:0]`` cycles between sweep steps; values below 16 act as 16
    * - ``0x00002``
      - ``AGING``
@@ -348,8 +350,8 @@ writes.
    * - ``0x0000F``
      - ``REVISION``
      - ro
-     - ``0x00001300``
-     - ``[15:8]`` base revision (``0x13``), ``[7:0]`` metal revision (0)
+     - ``0x00001301`` (``0x00001300`` in 1.3)
+     - ``[15:8]`` base revision (``0x13``), ``[7:0]`` metal revision (1, and 0 in 1.3)
    * - ``0x00010`` + p
      - ``INFLIGHT[p]``
      - ro
@@ -425,19 +427,23 @@ Output lanes
     The two oldest waiting descriptors are processed together as a pair, the older on lane 0. A config descriptor
     is always processed alone, on lane 0. Which lane a route descriptor leaves on therefore depends on timing
     and is free. Each lane delivers its own descriptors in acceptance order. A pair's two outputs are formed in
-    the same cycle, so neither lane runs more than two outputs ahead of the other.
+    the same cycle, so lane 1 never delivers more than two outputs younger than one still waiting on lane 0. A
+    descriptor processed alone leaves on lane 0 even while lane 1 waits, and lane 0 can therefore run any number
+    of outputs ahead of a stalled lane 1.
 
 Latency
-    A route descriptor accepted into an empty block, with both ``dec_ready`` high, no notification or sweep step
-    pending and an open window, is presented on ``dec_valid`` seven cycles after the edge that accepted it. A
-    pair of route descriptors accepted together leaves in seven cycles as well, or in eight when its two
-    messages differ and share a sequence bank (``message[2:0] ^ message[5:3]`` equal), since that bank serves
-    them one after the other.
+    A descriptor of any kind accepted alone into an empty block, with both ``dec_ready`` high, no notification,
+    sweep step or acknowledgment pending and an open window, is presented on ``dec_valid`` seven cycles after
+    the edge that accepted it. A pair of route descriptors accepted together leaves in seven cycles as well, or
+    in eight when its two messages differ and share a sequence bank (``message[2:0] ^ message[5:3]`` equal),
+    since that bank serves them one after the other. With one decision lane (``LANES = 1``) the younger of two
+    route descriptors accepted together leaves one cycle after the older, in eight.
 
 Throughput
     With two route descriptors offered every cycle, one notification every 32 cycles, the default sweep interval,
     both ``dec_ready`` high and windows kept open, the block delivers at least 1.8 decisions per cycle. Each
-    notification, sweep step and config write of a path entry stops the pair issue for two cycles.
+    notification, sweep step and config write of a path entry stops the pair issue for two cycles. Every config
+    write also stops the pair issue for the two cycles before it issues.
 
 Same-message pair
     Two route descriptors of one message in one pair get consecutive numbers, the older the lower.
@@ -446,9 +452,9 @@ Notification and lookup
     Let ``a`` be the ``clk_link`` edge that accepts a notification for group ``g`` and path ``p``, and ``c0`` the
     first ``clk_core`` rising edge after ``a``. Every route descriptor and config read of that entry accepted at
     ``c0 + 1`` or later sees the notification's cost and age, unless a later write to the entry replaces them.
-    A descriptor that left before ``a`` did not see it. Between the two the outcome is free. Because ``c0`` is
-    at most one cycle after ``a``, every descriptor accepted two cycles or more after ``a`` sees it, which is
-    the specification's visibility rule. The rule holds with a synchronizer that resolves a cycle late.
+    A descriptor presented on ``dec_valid`` before ``a`` did not see it. Between the two the outcome is free.
+    Because ``c0`` is at most one cycle after ``a``, every descriptor accepted two cycles or more after ``a`` sees
+    it, which is the specification's visibility rule. The rule holds with a synchronizer that resolves a cycle late.
 
 Several writes to one entry
     Notifications, config writes and sweep steps on one entry take effect in one order, which is the order in
@@ -459,19 +465,27 @@ Several writes to one entry
     of an earlier config write.
 
 Sweep step
-    While ``CTRL[0]`` is 1, one row of four groups is aged every ``SWEEP_INTERVAL`` cycles, rows in turn. For
-    every entry of those groups the age is incremented (saturating at 63), and an entry whose age becomes equal
-    to the stale age has its cost set to the default cost. A sweep step is a read-modify-write that never loses a
-    notification or config write applied before it. When a sweep step is seen by a lookup, relative to
-    descriptors accepted in the same few cycles, is free.
+    While ``CTRL[0]`` is 1, one row ``r`` (groups ``4r`` to ``4r + 3``) is aged every ``SWEEP_INTERVAL`` cycles,
+    rows in turn from row 0 after each core reset. For every entry of those groups the age is incremented
+    (saturating at 63), and an entry whose age becomes equal to the stale age has its cost set to the default
+    cost. A sweep step is a read-modify-write that never loses a notification or config write applied before
+    it. When a sweep step is seen by a lookup, relative to descriptors accepted in the same few cycles, is free.
+
+    After a core reset the first step comes ``SWEEP_INTERVAL`` cycles after ``desc_ready`` rises, and after a
+    write that sets ``CTRL[0]`` from 0 to 1 it comes ``SWEEP_INTERVAL`` cycles after that write. Steps are due
+    every ``SWEEP_INTERVAL`` cycles from then on, and a step that finds the table writer busy waits for it.
+    After a write of ``SWEEP_INTERVAL`` the next step comes once the cycles since the last step was due reach
+    the new value, or at once if they already have.
 
 Config write and registers
     A config write of a register takes effect before any descriptor accepted after it is costed, and after every
     descriptor accepted before it. For ``PATH_MASK`` this means that every descriptor accepted before the write
     is chosen with the old mask, and every descriptor accepted after it with the new one. A config read of a register returns its value when the read is processed:
     for ``INFLIGHT`` and statistics counters, events of descriptors and acknowledgments still in flight within a
-    few cycles of the read may or may not be included. A read sees every decision issued at least six issue
-    edges before it, so at most the twelve route descriptors processed just ahead of it can be missing.
+    few cycles of the read may or may not be included. At most the decisions of the twelve route descriptors
+    processed just ahead of a read can be missing from it. ``STAT_CONG_APPLIED`` and ``STAT_CONG_DROPPED`` count
+    a notification when the table writer takes or drops it, which can be long after its acceptance while older
+    notifications wait, and a register read is not ordered with that count.
 
 Config read of a path entry
     It returns the entry as a route descriptor accepted in the same cycle would see it before ``PATH_MASK``
@@ -499,8 +513,8 @@ Both resets are asynchronous to assert and are released inside the block in step
        ``dec_valid`` is low from that edge until new outputs exist.
    * - ``rst_core_n`` released
      - The tables and windows are initialized. ``desc_ready`` rises within 300 cycles of the release.
-       ``lnk_cong_ready`` and ``lnk_ack_ready`` rise within four link cycles once both resets are released and
-       the link side has seen the core leave reset.
+       ``lnk_cong_ready`` and ``lnk_ack_ready`` rise at the third ``clk_link`` edge after both reset pins are
+       high, or at the fourth if the release meets the first edge.
    * - ``rst_link_n`` low, ``rst_core_n`` high
      - ``lnk_cong_ready`` and ``lnk_ack_ready`` fall at once. Nothing already accepted is lost: the core keeps
        applying every notification and acknowledgment that was accepted, and the tables, windows, counters and
