@@ -309,8 +309,9 @@ In the workload only the table writer takes issue cycles from the lanes, two for
      -
      - 7.03%
 
-That leaves 0.93 decisions per cycle per lane and 1.86 for both, against the required 1.8. Config writes of
-path entries also cost two issue cycles each, and the workload sends none.
+That leaves 0.93 decisions per cycle per lane and 1.86 for both, against the required 1.8. Every config write
+also holds issue for the two cycles before it issues (section Config ordering), and a write of a path entry
+costs two more. The workload sends none.
 
 Bank conflicts cost no issue cycles while the pair queue has credits. A single-message stream keeps one bank
 busy on 93% of the cycles, and its acknowledgments ride on the same read-modify-writes or take the cycles

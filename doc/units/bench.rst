@@ -92,10 +92,13 @@ free, the model keeps every allowed value and checks that the output is one of t
   to one value this is the exact argmin with the lane's rotating pointer.
 - A notification accepted at link edge ``a`` must be seen by a lookup accepted at ``c0 + 1`` or later,
   may be seen by one that left after ``a``, and is never seen by one that left before ``a``. This is the
-  rule of "Notification and lookup", checked for every route and entry read.
+  rule of "Notification and lookup", checked for every route and entry read. An output counts as left at
+  the edge that takes it, which is later than the presentation on ``dec_valid`` that the rule names when the
+  output waits, so the check is looser there.
 - Each pointer follows the status-0 outputs of its own lane.
 - Sweep steps are counted from the elapsed time. A row gets one step per ``256 * max(16, SWEEP_INTERVAL)``
-  cycles while ``CTRL[0]`` is 1, with an unknown phase.
+  cycles while ``CTRL[0]`` is 1. The model does not track the phase of the steps, which only the spacing
+  case of ``sweep`` checks (section Release 1.3).
 
 The margins below bound "within a few cycles". Runs that need exact choices set ``INFLIGHT_SHIFT`` to 31,
 which makes the in-flight term zero, or send each route only once the block is quiet.
@@ -137,9 +140,9 @@ ahead of it: three pairs and the other half of its own pair. The ``inflight`` ru
 side of that rule exactly, since a route accepted four or more cycles behind a decision must count it.
 
 The read margin is wider because a register read takes its data when it is issued, which can be several
-cycles after older pairs were issued. The interface only says that events "within a few cycles of the
-read" may be missing. The design misses the pairs issued at the six edges before the read, so up to
-twelve descriptors, and we take twelve as the bound.
+cycles after older pairs were issued. The design misses the pairs issued at the six edges before the read,
+and the interface allows the decisions of the twelve route descriptors processed just ahead of a read to
+be missing.
 
 Readings of the interface
 -------------------------
@@ -148,10 +151,6 @@ The interface does not settle the points below, and the bench reads them as foll
 
 - ``desc_valid = 2'b10`` (slot 1 alone) is a legal transfer. The ``latency``, ``backpressure`` and
   ``random`` runs use it.
-- The seven-cycle latency holds for a route descriptor alone in its transfer. A pair accepted in one
-  transfer is not covered, because its two outputs are formed together and a pair of two messages in one
-  sequence bank takes one cycle more. The bench holds such a pair to the eight cycles of the block's
-  requirement, to one output edge, and to the older on lane 0.
 - A reserved descriptor (kind 3) is paired like a route, so it may leave on either lane.
 - For a config read with status 5, bits ``[63:32]`` are zero, as the interface's table of the output
   descriptor gives. Every config read carries random bits ``[63:32]``, so a design that passed the accepted
@@ -339,10 +338,10 @@ existing runs, so the bench keeps twelve.
        with age 1 marks the step. The steps must lie exactly one reset interval apart, and the first within
        4 cycles of one interval after ``desc_ready`` rises.
 
-The spacing case rests on two points of the table writer's notes that the interface does not give: rows
-age from row 0 after a reset, and the interval counter starts when the init sweep ends. Before this case
-the model allowed 64 cycles of slack on a sweep step, so a reset interval a few cycles off passed every
-run.
+The spacing case follows the phase of the steps that the interface gives in "Sweep step": rows age from
+row 0 after a core reset, and the first step comes one interval after ``desc_ready`` rises. Before this
+case the model allowed 64 cycles of slack on a sweep step, so a reset interval a few cycles off passed
+every run.
 
 The 1.3.1 patch (``eco/sweep_interval/tb.patch``) changes only the model's two constants, ``REVISION`` to
 ``0x00001301`` and the ``SWEEP_INTERVAL`` reset value to 268. On the 1.3 RTL the patched bench fails
@@ -676,8 +675,12 @@ clears the window with a second run. It adds about 3,700 cycles to ``window``.
 What is not checked
 -------------------
 
-- Which lane a route descriptor leaves on once the block is busy, and that neither lane runs more than two
-  outputs ahead of the other.
+- Which lane a route descriptor leaves on once the block is busy, and that lane 1 never delivers more than
+  two outputs younger than one still waiting on lane 0.
+- Which of seven or eight cycles a pair accepted together takes, and the latency of a config descriptor.
+  ``latency`` holds a lone route descriptor to seven cycles exactly, and a pair to seven or eight, to one
+  output edge and to the older on lane 0. The bench builds the block with ``LANES = 2`` only.
+- The link edge at which the readies rise after a core release, which the bench allows twelve link cycles.
 - The exact cycle in which a credit or run is applied, or a sweep step is seen, beyond the margins above.
   The spacing of sweep steps is checked exactly only after the power-up reset, for rows 0 to 7, not after a
   core reset in the middle of a run.
