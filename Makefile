@@ -297,7 +297,7 @@ period-draws:
 .PHONY: drc-windows bench-periods mutant-draws period-draws
 
 # CONTINUOUS INTEGRATION
-# The function checks include coverage and mutants. The flow runs to the GDS, and check-route fails on
+# The function checks include coverage and mutants, and the push split proof. The flow runs to the GDS, and check-route fails on
 # router violations, unrouted nets or negative slack that tb/pending does not list. The own checks, the
 # equivalence of the final netlist, the pin tables and the planted faults run on the final layout, and the
 # early run on the placed design. The bench also runs at each core period of BENCH_PERIODS, in both
@@ -309,6 +309,7 @@ ci:
 
 ci-function:
 	signoff run signoff/arlb.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/ci_function
+	$(MAKE) check-push-split
 
 ci-layout:
 	$(MAKE) check-floorplan final
