@@ -245,4 +245,10 @@ planted $? bump_no_m9_mesh $FLOW/6_final.def "$copy" &&
   expect bump_no_m9_mesh "bump_sources: no M9 straps of VDD" \
     python3 signoff/bump_sources.py "$copy" --pitch 32
 
+# PUSH SPLIT
+copy=$OUT/push_split_arlb_cdc_fifo.sv
+sed 's/^    if (wr_room) begin$/    if (wr_room \&\& wr_push) begin/' rtl/arlb_cdc_fifo.sv > "$copy"
+planted $? push_split_word_enable rtl/arlb_cdc_fifo.sv "$copy" &&
+  expect push_split_word_enable "push_split: FAIL arlb_link_rx.u_cong_fifo" scripts/push_split "$copy"
+
 exit $failed
