@@ -63,6 +63,9 @@ set_input_delay {*}$link_arrival -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$link_arrival -max 400 [get_ports {scan_out[16]}]
 set_output_delay {*}$link_arrival -min 0 [get_ports {scan_out[16]}]
 
+# CROSSINGS
+source [file join [file dirname [info script]] arlb_crossings.sdc]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -72,7 +75,3 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAMs have a typical view only, which stands in at every corner.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
-
-# CROSSINGS
-# After the derates, which the mean clock arrival in the reset bounds needs.
-source [file join [file dirname [info script]] arlb_crossings.sdc]

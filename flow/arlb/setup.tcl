@@ -61,11 +61,12 @@ set revision_ties {u_config.u_metal_revision.g_bit?*?.u_low}
 # CLOCK TREE
 # With the spares in, the core tree came out 8 ps past its arrival aim, which a root delay cannot take
 # back, and the intake registers 11 ps late against 1.1. A BUFx24 at the root and over the long upper
-# wires, with a 50 ps slew aim, gives paths of five to seven buffers and brings them within 9 ps.
+# wires gives paths of five to seven buffers. On the 1.4 netlist a 50 ps slew aim gave six to eight
+# buffers and a mean 28 ps later. Aims of 52 to 57 ps give six to seven, and 52 ps the earliest mean.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 50          ;# ps, against the 60 ps limit
-set clock_max_slew 50          ;# ps at the register pins
+set clock_max_slew 52          ;# ps at the register pins
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L  ;# a macro clock pin loads about ten flops' worth
 set hold_margin 10             ;# ps
