@@ -188,6 +188,7 @@ package arlb_ref;
   class write_rec;
     int      kind;
     longint  serial;
+    longint  acc_edge;
     longint  a_ps;
     longint  e0;
     longint  lo_ps;
@@ -261,6 +262,7 @@ package arlb_ref;
     int          notes_seen = 0;
     int          lookups_first_edge = 0;
     int          lookups_free = 0;
+    int          writes_behind_notes = 0;    // config writes accepted from c0 + 1 while the notification settles
 
     function new(longint core_period_ps);
       core_ps = core_period_ps;
@@ -377,6 +379,9 @@ package arlb_ref;
       if (d.kind == W_BASE) return 1'b0;
       if (d.kind == W_NOTE && c.kind == W_NOTE) return d.a_ps > c.a_ps;
       if (d.kind == W_CONFIG && c.kind == W_CONFIG) return d.serial > c.serial;
+      // A config write accepted at c0 + 1 or later comes after the notification, because every
+      // lookup accepted behind the write must see both.
+      if (d.kind == W_CONFIG && d.acc_edge > c.e0) return 1'b1;
       return d.lo_ps > c.hi_ps;
     endfunction
 
@@ -784,11 +789,14 @@ package arlb_ref;
         w = new();
         w.kind = W_CONFIG;
         w.serial = d.serial;
+        w.acc_edge = d.acc_edge;
         w.lo_ps = d.acc_ps;
         w.hi_ps = d.out_ps;
         w.cost = int'(data[7:0]);
         w.age = int'(data[13:8]);
         h = history(e);
+        foreach (h.q[i])
+          if (h.q[i].kind == W_NOTE && w.acc_edge > h.q[i].e0 && w.lo_ps <= h.q[i].hi_ps) writes_behind_notes++;
         h.q.push_back(w);
         prune(h);
         return "";

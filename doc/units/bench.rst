@@ -95,6 +95,10 @@ free, the model keeps every allowed value and checks that the output is one of t
   rule of "Notification and lookup", checked for every route and entry read. An output counts as left at
   the edge that takes it, which is later than the presentation on ``dec_valid`` that the rule names when the
   output waits, so the check is looser there.
+- A config write of a path entry accepted at ``c0 + 1`` or later comes after the notification. Every
+  lookup accepted behind the write must see the write, and must also see the notification unless a later
+  write replaced it, so only that order meets both rules of the interface. A write accepted at ``c0`` or
+  earlier may come on either side, except that a notification accepted after the write left comes after it.
 - Each pointer follows the status-0 outputs of its own lane.
 - Sweep steps are counted from the elapsed time. A row gets one step per ``256 * max(16, SWEEP_INTERVAL)``
   cycles while ``CTRL[0]`` is 1. The model does not track the phase of the steps, which only the spacing
@@ -120,11 +124,10 @@ which makes the in-flight term zero, or send each route only once the block is q
      - credits in the counters, runs and errors in the statistics
    * - notification written
      - 100 cycles
-     - ``STAT_CONG_APPLIED``, ``STAT_CONG_DROPPED``, and the order between a notification and a config
-       write to one entry
+     - ``STAT_CONG_APPLIED``, ``STAT_CONG_DROPPED``
    * - config write applied
      - between its acceptance and its output
-     - the order between a config write and a notification to one entry
+     - the order between a notification and a config write to one entry accepted at ``c0`` or earlier
    * - descriptor statistics
      - 8 cycles after the output
      - ``STAT_ROUTED``, ``STAT_NOPATH``, ``STAT_CONFIG_ERRORS``
@@ -684,8 +687,8 @@ What is not checked
 - The exact cycle in which a credit or run is applied, or a sweep step is seen, beyond the margins above.
   The spacing of sweep steps is checked exactly only after the power-up reset, for rows 0 to 7, not after a
   core reset in the middle of a run.
-- The order between a notification and a config write to the same entry when they are accepted within
-  the margins above.
+- That every lookup takes the same side where the order of a notification and a config write is free (a
+  write accepted at ``c0`` or earlier). The model allows either value for each lookup on its own.
 - Statistics wrap-around, which no short run reaches.
 - ``STAT_CREDIT_UNDERFLOW`` while decisions and credits race on a counter near zero. Underflow is made
   only in quiet conditions.
