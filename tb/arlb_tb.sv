@@ -2118,6 +2118,7 @@ module arlb_tb;
     if (model.lookups_first_edge == 0 || model.lookups_free == 0) mismatch("visibility window not covered");
     audit();
     forward_slots();
+    write_order();
   endtask
 
   // FORWARDING FROM EVERY PENDING SLOT
@@ -2643,6 +2644,130 @@ module arlb_tb;
     $display("visibility: forwarding hit %0d of 240 slot, path, lane and back-pressure cases, %0d pairs at c0",
              240 - missed, forward_early);
     if (forward_early == 0) mismatch("no lookup was accepted at c0 of its notification");
+  endtask
+
+  // CONFIG WRITE BEHIND A NOTIFICATION
+  // A config write of an entry accepted at c0 + 1 or later of a notification to it must stand,
+  // with the crossing queue empty and with other words queued ahead of the notification.
+
+  localparam int ORDER_GROUP   = 100;    // case i uses group ORDER_GROUP + i
+  localparam int ORDER_FILLER  = 160;    // groups 160 to 175 take the words queued ahead
+  localparam int ORDER_AHEAD   = 14;     // words sent ahead to back up the link side
+  localparam int ORDER_OFFSETS = 8;      // write accepted at c0 + 1 to c0 + 8
+  localparam int ORDER_CASES   = 4 * ORDER_OFFSETS;
+
+  int order_message = 599;
+
+  function automatic int order_next_message();
+    do order_message = (order_message + 1) % MESSAGES;
+    while (((model.next_seq[order_message] - model.oldest_seq[order_message]) & 'hFFFF) > WINDOW / 2);
+    return order_message;
+  endfunction
+
+  function automatic desc_rec order_route(int group, int path, bit sees_write);
+    desc_rec r;
+    r = route(group, order_next_message());
+    if (sees_write) r.exp_path = path;
+    else r.forbid_paths = 6'(1 << path);
+    return r;
+  endfunction
+
+  function automatic logic [31:0] order_word(int path);
+    return entry_word(1, path < 2, 5, 77);
+  endfunction
+
+  // The entry starts at cost 10 and the other paths of the group at 100. The notification sets 200
+  // and the write 77, so that each route shows which of them it saw. The write is accepted alone
+  // in slot 0, or in slot 1 behind a route of the group, and a route follows one edge later.
+  task automatic order_case(int group, int path, int offset, bit queued, bit paired, string name, output bit reached);
+    desc_rec r;
+    desc_rec ahead;
+    desc_rec write;
+    desc_rec behind;
+    longint a;
+    longint c0;
+    bit held;
+
+    for (int q = 0; q < PATHS; q++) r = cfg_write(entry_addr(q, group), entry_word(1, q < 2, 0, (q == path) ? 10 : 100));
+    wait_idle(20);
+
+    if (queued)
+      for (int i = 0; i < ORDER_AHEAD; i++) note(ORDER_FILLER + gen.below(16), gen.below(PATHS), gen.below(256));
+    cong_mark = note_word(group, path, 200);
+    cong_mark_a = -1;
+    cong_q.push_back(cong_mark);
+    while (cong_mark_a < 0) @(posedge clk_link);
+    a = cong_mark_a;
+    c0 = core_edge_after(a);
+    // The word was held back when the link ready was low at the edge before it was taken.
+    held = cong_low_a == a - link_period_ps;
+
+    wait_until_ps(core_edge_time(c0 + offset - 1) + 50);
+    ahead = paired ? order_route(group, path, 1'b0) : null;
+    write = cfg_write(entry_addr(path, group), order_word(path));
+    write.exp_status = ST_WRITTEN;
+    wait_until_ps(core_edge_time(c0 + offset) + 50);
+    behind = order_route(group, path, 1'b1);
+
+    wait_out(write);
+    r = expect_read(entry_addr(path, group), order_word(path));
+    r = order_route(group, path, 1'b1);
+    cycles(100);
+    r = expect_read(entry_addr(path, group), order_word(path));
+    r = order_route(group, path, 1'b1);
+    wait_idle(20);
+
+    // case reached
+    reached = write.acc_edge == c0 + offset && behind.acc_edge == c0 + offset + 1 && (!paired || ahead.acc_edge == c0 + offset);
+    if (queued && !held) reached = 1'b0;
+    if (queued && !held) mismatch($sformatf("write order: case %s not reached, the notification was not held back", name));
+    else if (!reached) mismatch($sformatf("write order: case %s not reached, the write was accepted at c0 + %0d", name, write.acc_edge - c0));
+  endtask
+
+  task automatic write_order();
+    desc_rec r;
+    bit reached;
+    int count;
+    int index;
+    int errors_before;
+    string name;
+    string failed;
+
+    set_reg(A_CTRL, 0);
+    set_reg(A_INFLIGHT_SHIFT, 31);
+    set_reg(A_WEIGHT + 0, 1);
+    set_reg(A_BIAS + 0, 0);
+    slot_mode = 0;
+    ready_pct[0] = 100;
+    ready_pct[1] = 100;
+
+    count = 0;
+    index = 0;
+    failed = "";
+    for (int queued = 0; queued < 2; queued++)
+      for (int paired = 0; paired < 2; paired++)
+        for (int offset = 1; offset <= ORDER_OFFSETS; offset++) begin
+          name = "empty queue";
+          if (queued) name = "full queue";
+          if (paired) name = {name, ", behind a route"};
+          name = {name, $sformatf(", c0 + %0d", offset)};
+          errors_before = errors;
+          order_case(ORDER_GROUP + index, index % PATHS, offset, queued, paired, name, reached);
+          count += reached;
+          if (errors > errors_before) failed = {failed, "; ", name};
+          index++;
+        end
+    wait_idle(NOTE_SETTLE);
+
+    // every entry once more after the notifications have settled
+    for (int i = 0; i < ORDER_CASES; i++) begin
+      r = expect_read(entry_addr(i % PATHS, ORDER_GROUP + i), order_word(i % PATHS));
+      r = order_route(ORDER_GROUP + i, i % PATHS, 1'b1);
+    end
+    wait_idle(20);
+    $display("write order: %0d of %0d cases reached, writes at c0 + 1 to c0 + %0d, %0d writes in the run ordered behind a notification inside its settle margin",
+             count, ORDER_CASES, ORDER_OFFSETS, model.writes_behind_notes);
+    if (failed != "") $display("write order: cases with mismatches: %s", failed.substr(2, failed.len() - 1));
   endtask
 
   // A wait test is void unless the model holds a full window when its request is sent.
@@ -3809,6 +3934,7 @@ module arlb_tb;
       "inflight":     test_inflight();
       "random":       test_random();
       "xcheck":       test_xcheck();
+      "write_order":  write_order();
       default:        abort_run({"unknown test ", test_name});
     endcase
   endtask

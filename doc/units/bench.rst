@@ -214,7 +214,8 @@ and S1 to S6 the cases of the second review, in the order of the design review p
      - same-group routes in every cycle around notifications of random cost, bursts in consecutive link
        cycles, with and without back-pressure, then entry reads against notifications. A config write of
        ``valid = 0`` followed by a notification (valid from the write, cost and age from the notification).
-       Notifications taken during the init sweep after a core reset.
+       Notifications taken during the init sweep after a core reset. Config writes accepted at ``c0 + 1``
+       to ``c0 + 8`` of a notification to the same entry (see Config write behind a notification).
      - R5, S1
    * - ``window``
      - a group with every entry invalid and 40 descriptors of one message (status 1, no number, no stall).
@@ -351,6 +352,68 @@ The 1.3.1 patch (``eco/sweep_interval/tb.patch``) changes only the model's two c
 ``regmap``, ``sweep`` and both ``backpressure`` runs, which read ``SWEEP_INTERVAL`` at random. A copy of
 the 1.3 RTL with ``0x0000F`` writable failed ``regmap``, and one with a sweep step one cycle late failed
 ``sweep``.
+
+Config write behind a notification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rules "Notification and lookup" and "Several writes to one entry" together fix the order of a
+notification and a config write of the same entry once the write is accepted at ``c0 + 1`` or later. The
+write then comes after the notification and stands. The model used to order the two by time alone. It took
+the write as the later one only when it was accepted more than ``NOTE_SETTLE`` (100 cycles) after ``a``,
+and as the earlier one only when it left before ``a``, so a write lost to a notification accepted up to 100
+cycles before it passed every run. The model now orders a write accepted at ``c0 + 1`` or later after the
+notification, in every run.
+
+The cases close ``visibility`` and also run alone with ``+test=write_order``, which is not in the run list
+because sign-off allows twelve runs. The sweep is off, ``INFLIGHT_SHIFT`` is 31 and ``BIAS[0]`` is 0.
+Each case takes a group of its own (100 to 131) and one of its paths, 0 to 5 in turn:
+
+- The path's entry is written to cost 10 and the other five paths to cost 100.
+- A notification sets the path to cost 200.
+- A config write of the entry (valid, age 5, cost 77) is accepted at exactly ``c0 + k``, alone in slot 0
+  or in slot 1 behind a route of the group, and a route of the group follows at ``c0 + k + 1``.
+- The entry is read as soon as the write has left and again 100 cycles later, each read with a route
+  behind it, and once more after the last case.
+
+The route ahead of the write must not choose the path, because it sees the notification's 200. Every
+route behind the write must choose the path, and every read must return the written word.
+
+Each ``k`` from 1 to 8 is sent alone and behind a route, once into an empty crossing queue and once behind
+14 notifications to groups 160 to 175, which fill the queue. A full-queue case counts only if
+``lnk_cong_ready`` was low at the link edge before ``a``, so that the notification waited behind a full
+queue. The table writer takes at most one notification every four cycles, so the notification is still
+queued at ``c0 + 8``. Every case also requires the write, and the route ahead of it, to be accepted at
+exactly ``c0 + k`` and the route behind at ``c0 + k + 1``, and the run fails unless all 32 cases are
+reached. A copy of the bench that sent four words ahead of the notification missed all 16 full-queue
+cases.
+
+On the 1.3 RTL the write is lost in 17 of the 32 cases, at 0.870, 0.909 and 0.952 ns in both simulators.
+These are the write alone at ``c0 + 1`` into an empty queue and all 16 full-queue cases. Each read
+returns the notification's cost and age under the write's valid and minimal bits, and every route behind
+the write takes another path. Into an empty queue, a write behind a route or accepted at ``c0 + 2`` or
+later reaches the table writer after the notification and stands. The first lines at 0.909 ns in
+Verilator:
+
+.. code-block:: text
+
+   MISMATCH visibility t=8322.875 ns: id=3213 serial=3212 kind=0 group/addr=0x00064 message=600 accepted at edge 9146, output edge 9155 lane 0: chose path 1 (cost 100..100) over path 0 (cost 77..77), pointer 1, expected 0
+   MISMATCH visibility t=8329.238 ns: id=3214 serial=3213 kind=2 group/addr=0x10064 message=64 accepted at edge 9154, output edge 9162 lane 0: read of entry path 0 group 100: expected one of 0xc54d got 0x0000c0c8
+   MISMATCH visibility t=11207.132 ns: id=3414 serial=3413 kind=2 group/addr=0x11074 message=68 accepted at edge 12319, output edge 12328 lane 0: read of entry path 4 group 116: expected one of 0x854d got 0x000080c8
+   write order: 32 of 32 cases reached, writes at c0 + 1 to c0 + 8, 35 writes in the run ordered behind a notification inside its settle margin
+
+With the new order in the model, ``random`` with seed 3 also fails in Verilator at 0.909 and 0.952 ns. At
+0.909 ns a config write of path 4 of group 9 was accepted at ``c0 + 13`` of a notification of cost 67 to
+that entry, and a read 3,600 cycles later returned ``0x8143`` (cost 67 after one sweep step) where the
+model allows only the written ``0xA85B`` or the same word one step older. In the four-state simulator
+the run draws other traffic and passes. The other ten runs pass in both simulators at the three periods.
+Writes accepted behind a notification within its 100-cycle margin, which the new order decides, are rare
+in random traffic (three to six in ``random`` and ``backpressure``, none in the other runs), and they
+are why the random runs had not found the fault.
+
+A copy of the RTL whose table writer holds a config write while a notification of the same entry is
+queued passed every run at 0.909 ns in the four-state simulator, and ``+test=write_order`` at core
+periods from 0.80 to 1.0 ns with seeds 1 to 6. A copy of the 1.3 RTL with ``LANES`` at 1 failed the same
+17 cases, and passed them with that table writer. Neither copy is part of the bench.
 
 Tests for the mutant survivors
 ------------------------------
@@ -591,7 +654,8 @@ as a window freed ahead of the request; every bank still had two real cases of e
 Results
 -------
 
-On the RTL every run passes. Over all runs, line coverage is 99.9% (808 of 809) and branch coverage 99.7%
+On the 1.3 RTL every run passes except ``visibility``, whose write-order cases fail, and ``random`` in
+Verilator at 0.909 and 0.952 ns (see Config write behind a notification). Over all runs, line coverage is 99.9% (808 of 809) and branch coverage 99.7%
 (308 of 309). The one point left is the default arm of the table writer's state decode, which no state code
 reaches. On the folded RTL at 0.909 ns, sign-off's lock, design and bench checks pass (commit 21cf3d5), with
 1.85 decisions per cycle and a latency of seven cycles.
@@ -711,6 +775,7 @@ What is not checked
   slot of some lookups, and ``visibility`` could then miss cases (its model checks would still hold).
 - Pairs accepted at ``c0`` in ``visibility`` come from random bursts, not by construction; every run at the
   three periods had more than 350 of them.
+- ``LANES`` at 1. The bench drives the block with its default of two lanes, as sign-off builds it.
 - Link periods other than 1.111 ns (and its up to 5 ps of drift per seed). The forwarding frames hold for a
   core period of 0.75 ns or more at this link period.
 - The acknowledgment queue full at any read position but 1. Once the sequence banks are initialized the
