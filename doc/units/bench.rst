@@ -413,7 +413,9 @@ are why the random runs had not found the fault.
 A copy of the RTL whose table writer holds a config write while a notification of the same entry is
 queued passed every run at 0.909 ns in the four-state simulator, and ``+test=write_order`` at core
 periods from 0.80 to 1.0 ns with seeds 1 to 6. A copy of the 1.3 RTL with ``LANES`` at 1 failed the same
-17 cases, and passed them with that table writer. Neither copy is part of the bench.
+17 cases, and passed them with that table writer. Neither copy is part of the bench. On the 1.4 RTL,
+whose table writer lets a config write supersede the queued notifications of its entry, all 32 cases pass
+at 0.870, 0.909 and 0.952 ns in both simulators.
 
 Tests for the mutant survivors
 ------------------------------
@@ -655,9 +657,13 @@ Results
 -------
 
 On the 1.3 RTL every run passes except ``visibility``, whose write-order cases fail, and ``random`` in
-Verilator at 0.909 and 0.952 ns (see Config write behind a notification). Over all runs, line coverage is 99.9% (808 of 809) and branch coverage 99.7%
-(308 of 309). The one point left is the default arm of the table writer's state decode, which no state code
-reaches. On the folded RTL at 0.909 ns, sign-off's lock, design and bench checks pass (commit 21cf3d5), with
+Verilator at 0.909 and 0.952 ns (see Config write behind a notification). On the 1.4 RTL both pass in
+both simulators at 0.870, 0.909 and 0.952 ns. There ``regmap``, ``sweep`` and both ``backpressure`` runs
+fail, because the model still holds the 1.3 reset values of ``REVISION`` and ``SWEEP_INTERVAL``, and
+``link_reset`` fails in the four-state simulator, where an ``INFLIGHT`` read after the acknowledgment
+stream is 160 bytes high and the run then stops for lack of progress. Over all runs, line coverage is 99.9%
+(808 of 809) and branch coverage 99.7% (308 of 309). The one point left is the default arm of the table
+writer's state decode, which no state code reaches. On the folded RTL at 0.909 ns, sign-off's lock, design and bench checks pass (commit 21cf3d5), with
 1.85 decisions per cycle and a latency of seven cycles.
 
 The mutant draws below were made before the fold, on the 1.0 RTL and on the patched 1.1 copy. The mutant
