@@ -37,9 +37,7 @@ module arlb_link_rx
 
   logic                  link_core_rst_n;
   logic                  link_port_rst_n;
-  logic                  port_open;           // both reset pins high
-  logic                  cong_ready_held;
-  logic                  ack_ready_held;
+  logic                  ready_clear_n;
   logic                  cong_has_room;
   logic                  ack_has_room;
   logic                  cong_push;
@@ -66,24 +64,25 @@ module arlb_link_rx
   );
 
   // PORT READIES
-  // The flops hold the readies low until the port's reset synchronizer releases them. The pins
-  // themselves close the readies and the pushes as soon as either reset is asserted, through a
-  // gate whose delay the crossing constraints bound, rather than through two clear arcs.
-  always_ff @(posedge clk_link or negedge link_port_rst_n) begin
-    if (!link_port_rst_n) begin
-      cong_ready_held <= 1'b0;
-      ack_ready_held  <= 1'b0;
+  // The ready flops are released by the port's reset synchronizer, and a link reset also clears them
+  // straight from its pin, through one gate and one clear arc. The pin closes the pushes through a gate,
+  // so that the link edges after it see no push at the write side whatever the clear arcs take.
+  assign ready_clear_n = link_port_rst_n & rst_link_n;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_link or negedge ready_clear_n) begin
+    if (!ready_clear_n) begin
+      lnk_cong_ready <= 1'b0;
+      lnk_ack_ready  <= 1'b0;
     end else begin
-      cong_ready_held <= cong_has_room & link_core_rst_n;
-      ack_ready_held  <= ack_has_room & link_core_rst_n;
+      lnk_cong_ready <= cong_has_room & link_core_rst_n;
+      lnk_ack_ready  <= ack_has_room & link_core_rst_n;
     end
   end
 
-  assign port_open      = rst_core_n & rst_link_n;
-  assign lnk_cong_ready = cong_ready_held & port_open;
-  assign lnk_ack_ready  = ack_ready_held & port_open;
-  assign cong_push      = lnk_cong_valid & lnk_cong_ready;
-  assign ack_push       = lnk_ack_valid & lnk_ack_ready;
+  assign cong_push = lnk_cong_valid & lnk_cong_ready & rst_link_n;
+  assign ack_push  = lnk_ack_valid & lnk_ack_ready & rst_link_n;
+  /* verilator lint_on SYNCASYNCNET */
 
   // NOTIFICATION FIFO
   arlb_cdc_fifo #(.WIDTH(CONG_WIDTH)) u_cong_fifo (
