@@ -64,8 +64,6 @@ set_output_delay {*}$link_arrival -max 400 [get_ports {scan_out[16]}]
 set_output_delay {*}$link_arrival -min 0 [get_ports {scan_out[16]}]
 
 # CROSSINGS
-# The reset bounds in the crossings add back the link readies' output delay of this mode.
-set link_ready_output_delay 560
 source [file join [file dirname [info script]] arlb_crossings.sdc]
 
 # DERATES

@@ -50,8 +50,6 @@ set_input_delay {*}$link_arrival -max 400 [get_ports rst_link_n]
 set_input_delay {*}$link_arrival -min 0 [get_ports rst_link_n]
 
 # CROSSINGS
-# The reset bounds in the crossings add back the link readies' output delay of this mode.
-set link_ready_output_delay 4000
 source [file join [file dirname [info script]] arlb_crossings.sdc]
 
 # DERATES
