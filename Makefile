@@ -16,7 +16,8 @@ FLOW_COMMON := flow/arlb/setup.tcl flow/lib/common.tcl flow/lib/scan.tcl flow/li
 
 .PHONY: ci all tech synth floorplan place picture check-floorplan cts route check-route vt eco final gds \
         routed-picture views checks check-final-floorplan check-scan check-clock check-vt check-gds equiv-synth equiv-layout clean \
-        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases check-push-split
+        pin-table check-pin-table check-faults signoff handoff worst-paths ir-cases check-push-split \
+        check-reset-window
 
 all: place picture check-floorplan
 
@@ -138,7 +139,7 @@ LAYOUT_DEF ?= $(basename $(LAYOUT)).def
 LAYOUT_NET := $(CHECKS)/netlist/$(notdir $(basename $(LAYOUT))).v
 GDS        ?= $(FLOW_DIR)/6_final.gds
 
-checks: check-final-floorplan check-scan check-clock check-vt check-gds equiv-layout
+checks: check-final-floorplan check-scan check-clock check-vt check-gds equiv-layout check-reset-window
 
 $(LAYOUT_NET): $(LAYOUT)
 	mkdir -p $(CHECKS)/netlist
@@ -155,6 +156,12 @@ check-clock: $(LAYOUT)
 	  status=$$?; cat $(CHECKS)/clock_report.txt; [ $$status -eq 0 ]
 	CORNER=FF LAYOUT=$(LAYOUT) REPORT=$(CHECKS)/clock_report_FF.txt $(PNR_RUN) scripts/clock_report.tcl \
 	  > $(CHECKS)/clock_report_FF.log 2>&1; status=$$?; cat $(CHECKS)/clock_report_FF.txt; [ $$status -eq 0 ]
+
+# The pin of a link reset must close the pushes and the readies within the window of the Interface.
+check-reset-window: $(LAYOUT)
+	mkdir -p $(CHECKS)
+	LAYOUT=$(LAYOUT) REPORT=$(CHECKS)/reset_window.txt $(PNR_RUN) scripts/reset_window.tcl > $(CHECKS)/reset_window.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/reset_window.txt; [ $$status -eq 0 ]
 
 check-vt: $(LAYOUT)
 	scripts/vt_mix $(LAYOUT_DEF)

@@ -245,6 +245,18 @@ planted $? bump_no_m9_mesh $FLOW/6_final.def "$copy" &&
   expect bump_no_m9_mesh "bump_sources: no M9 straps of VDD" \
     python3 signoff/bump_sources.py "$copy" --pitch 32
 
+# RESET WINDOW
+copy=$OUT/reset_window_100ps.tcl
+sed 's/^set window 450.0$/set window 100.0/' scripts/reset_window.tcl > "$copy"
+status=$?
+if [ -z "${PNR_RUN:-}" ]; then
+  report reset_window_narrow "FAIL, PNR_RUN is not set (run it through make check-faults)"
+  failed=1
+elif planted $status reset_window_narrow scripts/reset_window.tcl "$copy"; then
+  expect reset_window_narrow "reset_window: FAIL the pushes close .* over 100.0 ps" \
+    env LAYOUT=$FLOW/6_final.odb REPORT=$OUT/reset_window.txt $PNR_RUN "$copy"
+fi
+
 # PUSH SPLIT
 copy=$OUT/push_split_arlb_cdc_fifo.sv
 sed 's/^    if (wr_room) begin$/    if (wr_room \&\& wr_push) begin/' rtl/arlb_cdc_fifo.sv > "$copy"

@@ -3,6 +3,7 @@ source flow/arlb/setup.tcl
 read_corners {SS FF}
 read_db $flow_dir/3_place.odb
 setup_timing $sdc
+time_ready_clear
 set_routing_layers -signal $signal_layers
 
 # CLOCK WIRES
@@ -33,6 +34,7 @@ foreach {clock aim} $clock_arrival_aim {
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again, so that the port delays count from the tree's mean arrival.
 read_sdc $sdc
+time_ready_clear
 set_propagated_clock [all_clocks]
 
 # REPAIR

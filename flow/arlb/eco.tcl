@@ -4,6 +4,7 @@ read_corners {SS FF}
 read_db $flow_dir/6_1_vt.odb
 set ::clock_tree_built 1
 setup_timing $sdc
+time_ready_clear
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers adjustment} $layer_adjustments {

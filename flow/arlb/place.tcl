@@ -3,6 +3,7 @@ source flow/arlb/setup.tcl
 read_libraries SS
 read_db $flow_dir/2_floorplan.odb
 setup_timing $sdc
+time_ready_clear
 set_routing_layers -signal $signal_layers
 
 # PORT BUFFERS

@@ -61,8 +61,9 @@ set revision_ties {u_config.u_metal_revision.g_bit?*?.u_low}
 # CLOCK TREE
 # With the spares in, the core tree came out 8 ps past its arrival aim, which a root delay cannot take
 # back, and the intake registers 11 ps late against 1.1. A BUFx24 at the root and over the long upper
-# wires gives paths of five to seven buffers. On the 1.4 netlist a 50 ps slew aim gave six to eight
-# buffers and a mean 28 ps later. Aims of 52 to 57 ps give six to seven, and 52 ps the earliest mean.
+# wires gives paths of five to seven buffers. On the 1.4 netlist the slew aim moves the mean arrival by
+# up to 16 ps without a trend (50 to 55 ps on one placement: 252.2, 257.8, 250.7, 265.0, 254.1 and 266.6 ps
+# after tree synthesis), and 52 ps gives the earliest tree.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 50          ;# ps, against the 60 ps limit

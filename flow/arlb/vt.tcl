@@ -4,6 +4,7 @@ read_corners {SS FF}
 read_db $flow_dir/5_route.odb
 set ::clock_tree_built 1
 setup_timing $sdc
+time_ready_clear
 set_propagated_clock [all_clocks]
 load_extracted_parasitics 6_1_vt
 

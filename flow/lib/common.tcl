@@ -41,6 +41,21 @@ proc setup_timing {sdc} {
   set_dont_use $dont_use_cells
 }
 
+# LINK READY CLEAR
+# rst_link_n clears the link ready flops through a gate and their clear arc, which the SDC cannot bound
+# within the limits, so the layout times that path itself: it traces clear arcs, cuts those of the reset
+# synchronizers, whose outputs come later, and aims the pin-to-port path at 400 ps at SS. The bound adds
+# back the pin's input delay of 400, counted from a mean clk_link arrival of at least 108.1 ps, and the
+# readies' output delay of 560. scripts/reset_window checks the final layout against the 450 ps window.
+proc time_ready_clear {} {
+  set ::sta_preset_clear_arcs_enabled 1
+  set synchronizers [get_cells -filter "ref_name =~ DFFASRHQN*" \
+    {u_core_reset.* u_link_rx.u_core_reset_link.* u_link_rx.u_port_reset_link.*}]
+  set_disable_timing -from RESETN -to QN $synchronizers
+  set_max_delay -ignore_clock_latency [expr {108.1 + 400 + 560 + 400}] -from [get_ports rst_link_n] \
+    -to [get_ports {lnk_cong_ready lnk_ack_ready}]
+}
+
 # STAGE OUTPUT
 proc save_stage {name} {
   global flow_dir
