@@ -894,18 +894,29 @@ module arlb_tb;
     return 4 * link_period_ps + 10;
   endfunction
 
-  // Resets change only where no edge of either clock follows within 120 ps.
-  task automatic wait_reset_point();
-    longint t;
-    forever begin
-      t = now_ps();
-      if (next_core_edge(t) - t >= 120 && next_link_edge(t) - t >= 120 && t - (next_core_edge(t) - core_period_ps) >= 10) break;
-      delay_ps(7);
-    end
+  // A reset falls only where no link edge follows within 370 ps, 20 ps beyond the window after a fall
+  // in which the interface leaves a link transfer outside its rules. Core edges and releases have no
+  // such window, so a reset change otherwise keeps clear only of the edges and the samples ahead of them.
+  localparam longint FALL_CLEAR_PS = 370;   // link edges after a fall
+  localparam longint EDGE_AHEAD_PS = 30;    // edges after any change, past the sample 20 ps ahead
+  localparam longint EDGE_AFTER_PS = 10;    // edges before any change
+
+  function automatic bit reset_point(longint t, bit fall);
+    longint core_next;
+    longint link_next;
+    core_next = next_core_edge(t);
+    link_next = next_link_edge(t);
+    if (fall && link_next - t < FALL_CLEAR_PS) return 1'b0;
+    return core_next - t >= EDGE_AHEAD_PS && link_next - t >= EDGE_AHEAD_PS &&
+           t - (core_next - core_period_ps) >= EDGE_AFTER_PS && t - (link_next - link_period_ps) >= EDGE_AFTER_PS;
+  endfunction
+
+  task automatic wait_reset_point(bit fall);
+    while (!reset_point(now_ps(), fall)) delay_ps(7);
   endtask
 
   task automatic assert_resets(bit core, bit link);
-    wait_reset_point();
+    wait_reset_point(1'b1);
     if (core) begin
       rst_core_n = 1'b0;
       core_reset_seen_edge = 1'b0;
@@ -930,7 +941,7 @@ module arlb_tb;
 
   task automatic release_resets(bit core, bit link);
     longint t;
-    wait_reset_point();
+    wait_reset_point(1'b0);
     t = now_ps();
     if (core) begin
       model.reset(t);
@@ -1003,7 +1014,7 @@ module arlb_tb;
     return 1'b0;
   endfunction
 
-  // A time inside the case that keeps 130 ps before and 20 ps after every edge, or -1.
+  // The first time inside the case at which a reset may fall, or -1.
   function automatic longint crossing_point(longint a, int axis, int index);
     longint c0;
     longint start;
@@ -1017,9 +1028,7 @@ module arlb_tb;
       stop = start + link_period_ps;
     end
     for (longint t = start + 20; t < stop; t += 7)
-      if (t > now_ps() && next_core_edge(t) - t >= 130 && next_link_edge(t) - t >= 130 &&
-          t - (next_core_edge(t) - core_period_ps) >= 20 && t - (next_link_edge(t) - link_period_ps) >= 20)
-        return t;
+      if (t > now_ps() && reset_point(t, 1'b1)) return t;
     return -1;
   endfunction
 
