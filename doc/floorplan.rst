@@ -121,9 +121,11 @@ the mean arrival at the port registers stays within 10 ps of 1.1's at SS and FF.
        root and upper levels give paths of five to seven buffers and bring them to +8.2 ps
        (``runs/spare_cells.rst``). 1.0 and 1.1 also allowed ``BUFx4`` and ``BUFx8``.
    * - Slew aim at the register pins
-     - 50 ps (45 ps in 1.2)
+     - 52 ps (50 ps in 1.3, 45 ps in 1.2)
      - with the libraries' own aim the core tree had a level more than 1.1's and came out about 20 ps later.
-       The 45 ps aim of 1.2 left the BUFx24 root with 0.7 ps of negative hold after routing
+       The 45 ps aim of 1.2 left the BUFx24 root with 0.7 ps of negative hold after routing. On the 1.4
+       netlist the aim moves the core tree's mean by up to 16 ps without a trend, and 52 ps gave the earliest
+       of the aims from 50 to 55 ps (``runs/release1_4.rst``)
    * - Skew aim
      - 50 ps
      - against the 60 ps limit

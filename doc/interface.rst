@@ -350,8 +350,8 @@ writes.
    * - ``0x0000F``
      - ``REVISION``
      - ro
-     - ``0x00001301`` (``0x00001300`` in 1.3)
-     - ``[15:8]`` base revision (``0x13``), ``[7:0]`` metal revision (1, and 0 in 1.3)
+     - ``0x00001400`` (``0x00001301`` in 1.3.1, ``0x00001300`` in 1.3)
+     - ``[15:8]`` base revision (``0x14``; ``0x13`` in 1.3 and 1.3.1), ``[7:0]`` metal revision (0; 1 in 1.3.1)
    * - ``0x00010`` + p
      - ``INFLIGHT[p]``
      - ro
@@ -371,7 +371,8 @@ writes.
      - ``STAT_CONG_APPLIED``
      - ro
      - 0
-     - notifications written into the tables
+     - notifications written into the tables, or replaced by a later config write of their entry before their
+       turn
    * - ``0x00023``
      - ``STAT_CONG_DROPPED``
      - ro
@@ -413,7 +414,8 @@ crediting.
 ``REVISION`` is new in release 1.3. A read leaves with status 3 and a write with status 5, as for the other
 read-only registers. In releases 1.0 to 1.2 the address is undefined, and both leave with status 5. The base
 revision changes with every release that needs new masks. The metal revision starts at 0 in each base and
-counts the metal-only changes made on it, so release 1.3.1 reads ``0x00001301``. Release 1.3.1 also resets
+counts the metal-only changes made on it, so release 1.3.1 reads ``0x00001301``. Release 1.4 is a new base and
+reads ``0x00001400``. Release 1.3.1 also resets
 ``SWEEP_INTERVAL`` to 268 (``0x010C``) in place of 256, so that sweep steps at 1.10 GHz come 243.6 ns apart,
 as at 1.05 GHz.
 
@@ -460,7 +462,11 @@ Several writes to one entry
     Notifications, config writes and sweep steps on one entry take effect in one order, which is the order in
     which they are applied. Config writes are applied in acceptance order with the descriptors around them: a
     route or config read accepted after a config write sees that write, and one accepted before it does not.
-    Notifications are applied in the order accepted. Each field of an entry that a lookup sees comes from the
+    Notifications are applied in the order accepted. A config write of an entry accepted at ``c0 + 1`` or later
+    of a notification of that entry (section Notification and lookup) is applied after the notification, so a
+    route accepted just ahead of the write sees the notification and every route or read accepted after it sees
+    the write. A config write accepted at ``c0`` or earlier may be applied before or after the notification,
+    depending on when it reaches the table writer. Each field of an entry that a lookup sees comes from the
     last applied or pending write that sets that field, so a notification never hides the valid or minimal bit
     of an earlier config write.
 
@@ -485,7 +491,8 @@ Config write and registers
     few cycles of the read may or may not be included. At most the decisions of the twelve route descriptors
     processed just ahead of a read can be missing from it. ``STAT_CONG_APPLIED`` and ``STAT_CONG_DROPPED`` count
     a notification when the table writer takes or drops it, which can be long after its acceptance while older
-    notifications wait, and a register read is not ordered with that count.
+    notifications wait, and a register read is not ordered with that count. A notification that a later config
+    write of its entry replaces before its turn counts in ``STAT_CONG_APPLIED`` when the table writer passes over it.
 
 Config read of a path entry
     It returns the entry as a route descriptor accepted in the same cycle would see it before ``PATH_MASK``
@@ -525,7 +532,12 @@ Both resets are asynchronous to assert and are released inside the block in step
        the reset stays low until the core has read one.
 
 No port accepts a transfer while the logic behind it is in reset, since each ready falls as soon as its reset is
-asserted. A transfer at a clock edge less than 100 ps after a reset falls is outside these rules.
+asserted. ``rst_link_n`` clears ``lnk_cong_ready`` and ``lnk_ack_ready`` and closes the block's side of both
+link handshakes within 450 ps at SS: at every ``clk_link`` edge 450 ps or more after the pin falls, both
+readies are low at the pins and no word is taken. A link transfer at an edge less than 450 ps after
+``rst_link_n`` falls is outside these rules: the block may take the word or not, whatever the source saw, but
+it takes it whole or not at all, and nothing else already accepted changes. Every transfer accepted after
+``rst_core_n`` falls is cleared with the rest.
 
 Minimum reset lengths: ``rst_core_n`` must stay low for at least four ``clk_core`` cycles and four ``clk_link``
 cycles, and ``rst_link_n`` for at least four ``clk_link`` cycles. Both clocks run during a reset.
@@ -534,8 +546,20 @@ Release 1.2
 -----------
 
 Release 1.2 has the ports, register map and behaviour of release 1.1 at a core clock of 0.909 ns (1.10 GHz at
-SS). The rules on this page count core or link cycles, apart from the 100 ps after a reset falls, and each
+SS). The rules on this page count core or link cycles, apart from the window after a reset falls, and each
 holds unchanged at that period. The outline, the pins and their order, the scan ports and the 17 chains are
 those of 1.1. The mean clock arrival at the registers behind the ports stays within 10 ps of 1.1's at SS and
 FF, so the port budgets, which count from that arrival, mean the same to the chip as in 1.1
 (*Trelleborg-ARLB design specification*, section Release 1.2).
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base with the ports, register map and behaviour of release 1.3.1 and two corrections. A
+config write of a path entry accepted at ``c0 + 1`` or later of a notification of that entry is applied after
+it (section Ordering and timing rules), where 1.3 and 1.3.1 could apply the notification last. A link reset
+closes the link handshakes within the 450 ps stated under Resets, where the earlier releases closed them
+through two clear arcs that nothing bounded and could split a push across the write side's flops.
+``REVISION`` reads ``0x00001400``, and ``SWEEP_INTERVAL`` resets to 268 as in 1.3.1. The outline, the pins
+and their order, the scan ports and the 17 chains are those of 1.3, and the mean clock arrival at the port
+registers keeps the rule of release 1.2.

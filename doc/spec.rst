@@ -232,8 +232,14 @@ is ``c0 + 2`` when the first synchronizer flop resolves at ``c0`` and ``c0 + 3``
 late. A lookup accepted at ``c0 + 1`` is issued at ``c0 + 2`` and forwards in the cycle after its issue edge,
 so it sees the entry in both cases, with no margin left in the late one. The table writer notes give the steps.
 
+A config write of a path entry accepted at ``c0 + 1`` or later must come after the notification, although the
+engine takes config writes ahead of the FIFO. The writer stamps each FIFO entry, as it enters the synchronized
+count, with the number of config writes accepted two edges earlier, and a config write of the same group and
+path whose own number is not below the stamp supersedes the entry: it leaves the pending set and is popped
+without a write (table writer notes, section Config writes against older notifications).
+
 While ``CTRL[0]`` is set, the engine ages one row of four groups, in all six banks of both lanes, every
-``SWEEP_INTERVAL`` cycles (default 256). Each step is one read-modify-write and blocks issue for two cycles
+``SWEEP_INTERVAL`` cycles (reset value 268, and 256 up to release 1.3). Each step is one read-modify-write and blocks issue for two cycles
 like a notification. Sweep steps need not be forwarded, because the interface leaves free when a lookup sees a
 sweep step.
 
@@ -366,13 +372,17 @@ Clocks, resets and modes
 The modes are ``func`` and ``shift``, and the SDC names each clock after its port in both. The crossings are
 the Gray pointers of the two FIFOs, their storage words as read by the core, and the reset synchronizers. Each
 crossing has ``set_max_delay -ignore_clock_latency`` of one core period (0.909 ns, and 0.952 ns in 1.0 and
-1.1) and ``set_false_path -hold``. The storage words are read only once the synchronized write pointer
+1.1) and ``set_false_path -hold``. The reset pins keep the same bound, which also holds ``rst_link_n``'s path
+through the push gate (below). The storage words are read only once the synchronized write pointer
 covers them.
 
 Both resets are asynchronous active-low inputs. Each goes through ``arlb_reset_sync``, which asserts at once and
 releases after two edges, into a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
 The ready outputs come from flops that the synchronizers' asynchronous assertion clears at once, so they fall
-before any logic behind them is reset.
+before any logic behind them is reset. ``rst_link_n`` also clears the link ready flops straight from its pin
+through one gate, and closes the FIFO pushes through another, and a push changes one bit of a Gray write
+pointer and no other write-side flop. A link edge less than 450 ps after the pin falls therefore takes a word
+whole or not at all, and a later one takes none (table writer notes, section Resets).
 
 .. list-table::
    :header-rows: 1
@@ -910,5 +920,23 @@ Open items
   is not counted, as a mock of the 1.3 layout showed. A later base could carry a V1 via and an M2 landing
   on each spare output and each free tie pin, and a change could keep the tie vias on the spare inputs
   that it uses; a change would then need no new V1 via. That is a base change, not open to a metal fix.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base, implemented again from the RTL in the 1.3 outline, pins, pin order, scan ports and
+chain count, with the spare clusters and revision tie pairs of 1.3. It carries the function of 1.3.1
+(``SWEEP_INTERVAL`` resets to 268) and mends two faults of the 1.3 RTL:
+
+- A config write of a path entry accepted at ``c0 + 1`` or later of a notification of that entry could lose
+  its cost and age to the notification, which the engine applied after it and the pending set ranked as
+  newer (section Table writer and visibility).
+- A link reset asserted close to a ``clk_link`` edge could reach the FIFO write-side flops through two clear
+  arcs inside the edge's setup window, and they could take different values of the push (section Clocks,
+  resets and modes).
+
+``REVISION`` reads ``0x00001400``: base revision ``0x14`` and metal revision 0. Every other target of 1.3
+stands, the clock arrival at the port registers within 10 ps of 1.1's among them. The open items of release
+1.3 (above) stand as well, since the release adds no feature.
 
 .. include:: units/bench.rst

@@ -61,7 +61,7 @@ At an idle edge the engine takes, in this order:
 #. a config write (``cfg_entry_valid``), unless the previous operation was also a config write and a sweep
    step or notification is waiting,
 #. a sweep step that is due,
-#. the oldest notification in the link FIFO.
+#. the oldest notification in the link FIFO, unless a config write has superseded it (below).
 
 ``cfg_entry_ready`` is high at an idle edge where the first rule allows a config write. Whether another
 source waits is taken from a register one cycle old, to keep the crossing count out of the intake's issue
@@ -77,8 +77,8 @@ path. The intake issues the config descriptor into lane 0 at the same edge, whic
   the yield a notification waited 24 cycles or more at the FIFO head under a config flood.
 
 A notification for path 6 or 7 is popped at any edge where it is the FIFO head and is counted by a pulse on
-``stat_cong_dropped``. It takes no engine slot. ``stat_cong_applied`` pulses in the cycle after a
-notification is taken.
+``stat_cong_dropped``. It takes no engine slot. A superseded notification is popped in the same way and
+counted by a pulse on ``stat_cong_applied``, which also pulses in the cycle after a notification is taken.
 
 Read-modify-write
 -----------------
@@ -132,7 +132,8 @@ The pending set is a register of ``PEND_SLOTS`` (nine) entries that the writer l
 The register is loaded from the engine state and the FIFO read side as they stand before the edge. The entry
 that moves from the FIFO head into the engine does so at one edge, so every load of the register holds it in
 exactly one of the two places and it is never missing. Slot 0 is older than slots 1 to 8 in application
-order, because FIFO entries are applied after the engine's operation.
+order, because FIFO entries are applied after the engine's operation. A superseded entry is invalid in the
+register from the edge at which it is superseded.
 
 ``arlb_forward`` compares the lookup's group with every valid slot and the slot's path with each of the six
 paths. For each path, cost and age come from the newest matching slot, and valid and minimal from the newest
@@ -141,6 +142,30 @@ found as a one-hot vector and selected by AND-OR gates. In a synthesis estimate 
 of setup uncertainty, the writer, the link side, twelve banks and two forwarding units met the 952 ps clock.
 The forwarding path from the lane's group register into the candidate register was the latest path, and it
 alone did not limit a 760 ps clock. These figures have no floorplan wires.
+
+Config writes against older notifications
+-----------------------------------------
+
+A notification that the core first sees in the synchronized count after core edge ``e`` has ``c0`` at
+``e - 1`` (early column below) or ``e - 2`` (late column). It must come before every config write of its entry
+accepted at ``c0 + 1`` or later, and after every one accepted before ``c0``. Ordering it before the writes
+accepted at ``e - 1`` or later and after the earlier ones meets both columns, since a write accepted at ``c0``
+may go either way.
+
+The writer counts the config writes (kind 1, any address) that the intake accepts and those that it issues,
+modulo 256. Each FIFO entry is stamped, in the cycle in which it enters the synchronized count, with the
+number of config writes accepted up to ``e - 2``, which is the accepted count delayed by two registers. A config
+write of a path entry carries its own number, the count issued ahead of it. From the edge at which it is taken
+through its write edge, it supersedes every valid FIFO entry of the same group and path whose stamp is not
+above its number. A late entry of that kind enters the count at most one edge after the write is taken,
+because the write issues one edge after its acceptance at the earliest. A superseded entry leaves the pending
+set at once and is popped at the next edge where it is the FIFO head, without an engine slot, as if it had
+been applied just ahead of the write.
+
+The write's wait is unchanged, so it stays bounded as above. Notifications stamped above the write's number
+are untouched: they were accepted after it and are applied after it, as before. Stamps and the numbers of
+config writes in flight lie within 64 of each other (eight writes in the intake at most, and a notification
+waits for fewer than 30 config write issues), which an assertion checks.
 
 Crossing count
 --------------
@@ -206,12 +231,25 @@ because the link inputs arrive 560 ps into the 1,111 ps link cycle. Room is judg
 synchronized read pointer, so ``lnk_*_ready`` may stay low for a few link cycles after the core has popped
 from a full FIFO.
 
+The Gray write pointer is the only write-side state that a push changes, and a push changes exactly one of its
+bits. The slot at the pointer is written at every link edge with room, since the core does not see it until
+the pointer moves, so the word enables do not depend on the push either. Flops that see a push differently at
+one edge, as when a reset falls close to the edge, therefore either take the word whole or leave the FIFO
+as it was. The binary pointer is decoded from the Gray pointer.
+
 Resets
 ------
 
 The writer and the FIFO read sides use the synchronized core reset. The link side has two reset
 synchronizers of its own on ``clk_link``. One takes ``rst_core_n`` and clears the FIFO write sides. The other
-takes ``rst_core_n & rst_link_n`` and clears the two ready flops asynchronously.
+takes ``rst_core_n & rst_link_n`` and clears the two ready flops asynchronously, which drive the readies.
+``rst_link_n`` also clears the ready flops straight from its pin, through one gate and the flops' clear arc,
+and closes both pushes through a second gate, so the write sides see no push once that gate has switched.
+The crossing constraints' bound on the reset pins times the push gate, and ``scripts/reset_window`` times
+both paths on the final layout against the 450 ps of the Interface, the ready clear with OpenSTA's clear
+arcs traced. On the 1.3 layout the two clear arcs of the port synchronizer and the ready flops took up to
+768 ps from ``rst_link_n`` to the write-side flops. A core reset needs no such gate, since the write sides
+are reset at the first link edge after it.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +261,8 @@ takes ``rst_core_n & rst_link_n`` and clears the two ready flops asynchronously.
        next edge of each clock both FIFOs are empty, the pending set is invalid and the engine returns to the
        init sweep.
    * - ``rst_link_n`` low alone
-     - readies fall at once. Nothing else changes, and the core goes on popping the words already accepted.
+     - readies fall at once, and no word is pushed at a link edge 450 ps or more after the pin falls. Nothing
+       else changes, and the core goes on popping the words already accepted.
    * - release
      - readies rise at the third link edge after both pins are high (fourth if the release meets the first
        edge), and never before the write side has left the core reset
