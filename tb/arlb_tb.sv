@@ -894,29 +894,29 @@ module arlb_tb;
     return 4 * link_period_ps + 10;
   endfunction
 
-  // A reset falls only where no link edge follows within 370 ps, 20 ps beyond the window after a fall
-  // in which the interface leaves a link transfer outside its rules. Core edges and releases have no
-  // such window, so a reset change otherwise keeps clear only of the edges and the samples ahead of them.
-  localparam longint FALL_CLEAR_PS = 370;   // link edges after a fall
-  localparam longint EDGE_AHEAD_PS = 30;    // edges after any change, past the sample 20 ps ahead
-  localparam longint EDGE_AFTER_PS = 10;    // edges before any change
+  // A fall of rst_link_n keeps 470 ps ahead of the next link edge, 20 ps beyond the window in which the
+  // interface leaves a link transfer outside its rules. A fall of rst_core_n alone is not held off,
+  // because every transfer accepted after it is cleared.
+  localparam longint LINK_FALL_CLEAR_PS = 470;   // link edges after a fall of rst_link_n
+  localparam longint EDGE_AHEAD_PS = 30;         // edges after any change, past the sample 20 ps ahead
+  localparam longint EDGE_AFTER_PS = 10;         // edges before any change
 
-  function automatic bit reset_point(longint t, bit fall);
+  function automatic bit reset_point(longint t, bit link_fall);
     longint core_next;
     longint link_next;
     core_next = next_core_edge(t);
     link_next = next_link_edge(t);
-    if (fall && link_next - t < FALL_CLEAR_PS) return 1'b0;
+    if (link_fall && link_next - t < LINK_FALL_CLEAR_PS) return 1'b0;
     return core_next - t >= EDGE_AHEAD_PS && link_next - t >= EDGE_AHEAD_PS &&
            t - (core_next - core_period_ps) >= EDGE_AFTER_PS && t - (link_next - link_period_ps) >= EDGE_AFTER_PS;
   endfunction
 
-  task automatic wait_reset_point(bit fall);
-    while (!reset_point(now_ps(), fall)) delay_ps(7);
+  task automatic wait_reset_point(bit link_fall);
+    while (!reset_point(now_ps(), link_fall)) delay_ps(7);
   endtask
 
   task automatic assert_resets(bit core, bit link);
-    wait_reset_point(1'b1);
+    wait_reset_point(link);
     if (core) begin
       rst_core_n = 1'b0;
       core_reset_seen_edge = 1'b0;
@@ -1015,7 +1015,7 @@ module arlb_tb;
   endfunction
 
   // The first time inside the case at which a reset may fall, or -1.
-  function automatic longint crossing_point(longint a, int axis, int index);
+  function automatic longint crossing_point(longint a, int rst, int axis, int index);
     longint c0;
     longint start;
     longint stop;
@@ -1028,7 +1028,7 @@ module arlb_tb;
       stop = start + link_period_ps;
     end
     for (longint t = start + 20; t < stop; t += 7)
-      if (t > now_ps() && reset_point(t, 1'b1)) return t;
+      if (t > now_ps() && reset_point(t, rst != RESET_CORE)) return t;
     return -1;
   endfunction
 
@@ -1056,7 +1056,7 @@ module arlb_tb;
   task automatic crossing_reset(int kind, int rst, int axis, int index, longint a);
     longint t;
     crossing_tries[kind][rst][axis][index]++;
-    t = crossing_point(a, axis, index);
+    t = crossing_point(a, rst, axis, index);
     if (t > 0) wait_until_ps(t);
     case (rst)
       RESET_CORE: core_reset();

@@ -45,16 +45,25 @@ edge in RTL or in a netlist without delays. Every descriptor carries a unique 32
 ``[127:96]``, and the scoreboard finds each output by that id. Outputs are checked in acceptance order, so
 that a descriptor on one lane waits in the scoreboard until every older one on the other lane has left.
 
-A reset falls only where no ``clk_link`` edge follows within 370 ps. The interface leaves a link transfer
-at an edge less than 350 ps after either reset falls outside its rules, so the bench keeps that case out,
-with 20 ps to spare, rather than judge it. Core edges need no such window, because the interface settles
-a core edge just after ``rst_core_n`` falls (a descriptor accepted there is cleared with the rest) and
-``rst_link_n`` does not reach the core ports. Releases need none either. The interface counts each release
-in edges of the clock it serves, a release that meets an edge included, and a wait at the release would
-stretch each reset beyond its minimum length. Every reset change also keeps 30 ps before and 10 ps after
-each edge of either clock, so that it never meets an edge or the sample taken 20 ps ahead of one. The
-minimum lengths are taken from the interface: ``rst_core_n`` for the longer of four core and four
-link cycles (4.45 ns), ``rst_link_n`` for four link cycles (4.45 ns).
+``rst_link_n`` falls only where no ``clk_link`` edge follows within 470 ps. The interface leaves a link
+transfer at an edge less than 450 ps after ``rst_link_n`` falls outside its rules, so the bench keeps that
+case out, with 20 ps to spare, rather than judge it. This holds for every fall of ``rst_link_n``, with
+``rst_core_n`` or without it. Where both fall together the core reset would clear such a transfer, but
+the interface still places it outside the rules of the link reset, so the window is kept.
+
+A fall of ``rst_core_n`` alone has no such window. The interface clears every transfer accepted after
+``rst_core_n`` falls, and both link readies fall at once, so a link edge just after the fall has one
+allowed outcome and the bench checks it. In ``core_reset`` with seed 3 at 0.909 ns in the four-state
+simulator, 7 of the 14 falls of ``rst_core_n`` alone come less than 450 ps before a link edge, the closest
+48 ps before it. Core edges need no window either, because a descriptor accepted just after
+``rst_core_n`` falls is cleared with the rest and ``rst_link_n`` does not reach the core ports. Releases
+need none. The interface counts each release in edges of the clock it serves, a release that meets an
+edge included, and a wait at the release would stretch each reset beyond its minimum length.
+
+Every reset change also keeps 30 ps before and 10 ps after each edge of either clock, so that it never
+meets an edge or the sample taken 20 ps ahead of one. The minimum lengths are taken from the interface:
+``rst_core_n`` for the longer of four core and four link cycles (4.45 ns), ``rst_link_n`` for four link
+cycles (4.45 ns).
 
 What is checked
 ---------------
@@ -577,10 +586,10 @@ The bench's time in picoseconds goes through a real variable before it is rounde
 ``$realtime * 1000.0`` loses the fraction of a nanosecond in Verilator, which would place resets up to a
 nanosecond away from the planned point, outside the clearances of section Drivers and sampling.
 ``link_reset``, ``core_reset``, ``random`` and ``xcheck`` pass with seeds 1 to 12 in Verilator at
-0.909 ns, and the first three also in the four-state simulator. There ``xcheck`` fails with seeds 2, 7
-and 10, on a read of ``STAT_CONG_APPLIED`` accepted a few cycles after ``desc_ready`` rises from a core
+0.909 ns, and the first three also in the four-state simulator. There ``xcheck`` fails with seeds 7 and
+10, on a read of ``STAT_CONG_APPLIED`` accepted a few cycles after ``desc_ready`` rises from a core
 reset. The notifications accepted during the init sweep wait for the table writer until the sweep ends,
-so the count lags the model's 100-cycle margin (with seed 2, 4 where the model requires 8 to 13).
+so the count lags the model's 100-cycle margin (with seed 7, 1 where the model requires 8 to 10).
 
 Cases at any core period
 ~~~~~~~~~~~~~~~~~~~~~~~~
