@@ -6,30 +6,33 @@ west side, the packet builder on its east side and the fabric receive side acros
 outline was fixed at RTL freeze: the die is 206.82 x 159.57 um (33,002 um2) and the core 204.66 x 157.41 um.
 Signals use M1 to M7, and M8 and M9 carry only the supply mesh. Port behaviour is specified in *Interface*.
 
-Release 1.3 is the 1.10 GHz block of release 1.2 with spare cells and a metal revision built into its base
-layers, and release 1.3.1 is the first metal-only change on the routed 1.3 database. Release 1.3.1 is the one
-handed off. Both drop into the chip in the place of 1.2. Ports, pins, pin order, outline, supply, scan
-ports and chain count are those of 1.2, and the pin tables of both layouts equal the 1.2 tables.
+Release 1.4 is the block handed off. It is a new base, implemented again from the RTL with the outline, pins,
+pin order, scan ports and chain count of 1.3, and with the 36 spare clusters and metal revision tie pairs of
+1.3. Its ports, pins and outline are also 1.2's, so it drops into the chip in the place of 1.2 or 1.3. It has
+the function of 1.3.1 and mends two faults of the 1.3 RTL (*Interface*, section Release 1.4).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Change in 1.3 and 1.3.1
+     - Change in 1.4
    * - Function
-     - ``REVISION`` at ``0x0000F`` (read-only) reads ``0x00001300`` in 1.3 and ``0x00001301`` in 1.3.1. In
-       1.3.1 ``SWEEP_INTERVAL`` resets to 268 in place of 256 (section Revision and metal changes)
+     - ``REVISION`` at ``0x0000F`` (read-only) reads ``0x00001400``, and ``SWEEP_INTERVAL`` resets to 268 as in
+       1.3.1 (section Revision and metal changes). A config write of a path entry is no longer lost to an
+       older notification of that entry (*Interface*, section Ordering and timing rules)
+   * - Link reset
+     - a link transfer close to the fall of ``rst_link_n`` is taken whole or not at all (section Resets)
    * - Clock arrival
-     - the mean arrival at the port registers stays within 10 ps of 1.1's at SS and FF (table under Clocks).
-       The metal change leaves the clock tree as it is
+     - the tree is built again, and the mean arrival at the port registers stays close to 1.1's at SS and FF,
+       as the chip's tree requires (tables under Clocks)
    * - Scan chains
-     - chain lengths and output polarities follow the new stitching of 1.3 (table under Scan). Spare flops
-       are on no chain
+     - stitched again, with new chain lengths and output polarities (table under Scan). Spare flops are on
+       no chain
    * - Power
-     - the spares are tied and switch nothing (table under Power)
+     - drop and power of the 1.4 sign-off run. The full-rate IR cases were not run (section Power)
    * - Views
-     - every hand-off view is written from the 1.3.1 layout (table under Hand-off views)
+     - every hand-off view is written from the 1.4 layout (section Hand-off views)
 
 Revision and metal changes
 --------------------------
@@ -38,32 +41,18 @@ Software tells the releases apart by ``REVISION``. Bits ``[15:8]`` hold the base
 every release that needs new base masks. Bits ``[7:0]`` hold the metal revision, which counts the metal-only
 changes on that base. Each metal revision bit has a tie-high and a tie-low cell side by side at the
 configuration read mux, and its net is joined to one of them in the wiring, so a bit changes with the metal
-masks alone.
+masks alone. Releases before 1.3 have no ``REVISION`` (*Interface*, section Configuration registers), and 1.3
+reads ``0x00001300``.
+
+Release 1.3.1 was a metal-only change on the 1.3 base. It reads ``0x00001301`` and resets ``SWEEP_INTERVAL``
+to 268. It was never signed off and is not handed off.
 
 The base holds 36 clusters of 20 RVT spare cells (720 cells) spread so that every standard cell lies within
 30 um of a cluster (*Floorplan implementation*, section Spare cells). A cluster holds three INVx1, an
 INVx2, three NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XOR2x2, an AND2x2, an OR2x2, a
 BUFx2, a BUFx4, an SDFHx1 and a tie-high and a tie-low cell. Spare inputs are tied low and outputs are open.
-The spare flops have their clock tied low, are no sinks of the clock tree and are on no scan chain.
-
-Release 1.3.1 changes the wiring only. It uses three spares (``spare_band1_inv_0``, ``spare_band1_or2_0``
-and ``spare_band0_or2_0``), so that ``SWEEP_INTERVAL`` bits 2 and 3 load 1 in reset, and moves metal
-revision bit 0 to its tie-high cell. The change was made by script on the routed 1.3 database. Every other
-net was held as it was, the new connections were routed on M2 to M4 only, and the new wire was spliced into
-the 1.3 DEF. No cell was added, removed, moved or resized.
-
-.. list-table:: Masks of release 1.3.1 against 1.3
-   :header-rows: 1
-
-   * - Masks
-     - 1.3.1
-   * - M2, M3, M4, V1, V2, V3
-     - new: 165 wire and via elements added and 20 removed on 10 nets
-   * - M1, M5 to M9, V4 to V8
-     - unchanged as masks (``scripts/mask_compare``). The new V1 vias stand on the cells' M1 pins, inside
-       their M1 shapes
-   * - base layers (wells, diffusion, poly, contacts, fill cells)
-     - unchanged, with every cell in its 1.3 place
+The spare flops have their clock tied low, are no sinks of the clock tree and are on no scan chain. In 1.4
+every spare is free.
 
 Ports and pin sides
 -------------------
@@ -152,7 +141,7 @@ its registers with at most 380 ps of insertion delay at SS and at most 60 ps of 
 treat ``clk_core`` as a sink with the mean insertion below. The macro clock pins hang on the same register
 tree.
 
-.. list-table:: Clock arrival from the clock pin, release 1.3 and 1.3.1 layouts (``make check-clock``)
+.. list-table:: Clock arrival from the clock pin, release 1.4 layout (``make check-clock``)
    :header-rows: 1
 
    * - Clock and sinks
@@ -160,21 +149,21 @@ tree.
      - Range at SS
      - Mean at FF
      - Range at FF
-   * - ``clk_core``, 12,810 registers
-     - 244.9 ps
-     - 231.5 to 269.1 ps
-     - 147.6 ps
-     - 138.1 to 165.6 ps
+   * - ``clk_core``, 12,926 registers
+     - 244.5 ps
+     - 231.7 to 259.0 ps
+     - 147.4 ps
+     - 137.5 to 159.0 ps
    * - ``clk_core``, 28 macro clock pins
-     - 258.7 ps
-     - 244.6 to 267.5 ps
-     - 158.0 ps
-     - 145.7 to 165.0 ps
-   * - ``clk_link``, 686 registers
-     - 126.3 ps
-     - 123.0 to 129.1 ps
-     - 78.2 ps
-     - 75.1 to 81.1 ps
+     - 255.0 ps
+     - 247.1 to 260.8 ps
+     - 155.3 ps
+     - 150.0 to 158.9 ps
+   * - ``clk_link``, 678 registers
+     - 124.8 ps
+     - 121.8 to 129.7 ps
+     - 76.6 ps
+     - 73.3 to 79.5 ps
 
 These figures come from the project's clock report, with extracted wires and no derate. The chip's tree is
 balanced to 1.1, so the report also compares two means with 1.1 at each corner, and each must stay within
@@ -189,34 +178,33 @@ mean that sign-off takes as the reference of the port budgets.
      - ``clk_core`` FF
      - ``clk_link`` SS
      - ``clk_link`` FF
-   * - port registers, 1.3 and 1.3.1 (clock report)
-     - 242.5 ps
-     - 144.4 ps
-     - 126.3 ps
-     - 78.2 ps
+   * - port registers, 1.4 (clock report)
+     - 242.1 ps
+     - 145.0 ps
+     - 124.7 ps
+     - 76.6 ps
    * - port registers, 1.1 (clock report)
      - 234.3 ps
      - 138.7 ps
      - 122.4 ps
      - 69.0 ps
-   * - port budgets' reference, 1.3 and 1.3.1 (sign-off)
-     - 236.6 ps
-     - 144.2 ps
-     - 123.0 ps
-     - 76.9 ps
+   * - port budgets' reference, 1.4 (sign-off)
+     - 235.9 ps
+     - 143.7 ps
+     - 121.4 ps
+     - 75.3 ps
    * - port budgets' reference, 1.1 (sign-off)
      - 228.7 ps
      - 137.4 ps
      - 118.1 ps
      - 67.1 ps
 
-The ``clk_link`` figures at FF lie 9.2 ps (port registers) and 9.8 ps (budgets' reference) after 1.1's,
-inside the 10 ps window by little. The core tree's root and upper levels are BUFx24 cells since 1.3
-(*Floorplan implementation*, section Clock tree).
+Every 1.4 mean lies 2.3 to 8.2 ps after 1.1's, and the budgets' reference of ``clk_link`` at FF comes
+closest to the window's end.
 
-The port registers take no useful skew and keep the block's common latency. The link tree has one buffer
-between the ``clk_link`` pin and its root, which brings it to 1.1's arrival (*Floorplan implementation*,
-section Clock tree).
+The port registers take no useful skew and keep the block's common latency. The core tree has a BUFx24 root
+and upper levels, and a tree that comes out early gets delay buffers between its clock pin and its root,
+which bring it to 1.1's arrival (*Floorplan implementation*, section Clock tree).
 
 The link budgets count from the mean arrival of ``clk_link`` at the block's link registers, so the chip must
 account for that insertion on the receive side as well.
@@ -230,13 +218,13 @@ outputs alike. Inputs are driven by ``BUFx2_ASAP7_75t_R``, and outputs are timed
 Every input lands on a register at its edge and every output leaves from one, with one buffer at the port.
 
 An input with a 400 ps budget must therefore be stable at most 400 ps after the mean arrival of its clock at
-the block's registers (236.1 ps after the ``clk_core`` pin at SS in the table above), and an output is valid
+the block's registers (the port budgets' reference in the table above), and an output is valid
 no later than its budget before the next mean arrival. The project's SDC states this through the sign-off
 command's helper. The hand-off SDC is written from the timing session after the tree instead, so it sources
-nothing and names one reference register for each clock, whose arrival lies within 1 ps of the mean at every
-corner: ``u_seq.g_bank[3].p2_word[8]$_DFFE_PP_/CLK`` for ``clk_core`` and
-``u_link_rx.u_ack_fifo.words[7][21]$_DFFE_PP_/CLK`` for ``clk_link``. Every input and output delay in it
-is given against that pin (``-reference_pin``).
+nothing and names one reference register for each clock, the one nearest the mean at every corner. In 1.4
+these are ``u_pair_queue.slot_desc[3][93]$_DFFE_PP_/CLK`` for ``clk_core`` and
+``u_link_rx.u_ack_fifo.words[4][42]$_DFFE_PP_/CLK`` for ``clk_link``. Every input and output delay in it is
+given against that pin (``-reference_pin``).
 
 Resets
 ------
@@ -263,6 +251,12 @@ they serve, and both clocks must run while a reset is asserted.
 The lengths are derived in *Trelleborg-ARLB design specification*, section Clocks, resets and modes. A
 reset shorter than its minimum is outside the interface rules.
 
+A link transfer at a ``clk_link`` edge less than 450 ps after ``rst_link_n`` falls is outside the interface
+rules as well. The block takes its word whole or not at all, and at every edge from 450 ps on both link
+readies are low at the pins and no word is taken (*Interface*, section Resets). On the 1.4 layout at SS,
+``make check-reset-window`` finds the gated push at the D pins of its flops, setup included, 286.2 ps after
+the fall, and the readies low at the pins after 279.2 ps.
+
 Scan
 ----
 
@@ -273,33 +267,28 @@ scan ports.
 
 Chains are stitched by location after global placement. Every ``scan_out`` leaves through a port buffer.
 The SDFH flops have only an inverted output, so a chain of odd length delivers its pattern inverted at
-``scan_out``. The 1.3 layout is stitched afresh, and its chains come out with the lengths and output
-polarities of 1.2. The 36 spare flops are on no chain. The metal change of 1.3.1 leaves every chain as it
-is.
+``scan_out``. The 1.4 layout is stitched afresh, and its chain lengths and output polarities differ from
+those of 1.3. The 36 spare flops are on no chain.
 
-.. list-table::
+.. list-table:: Scan chains of release 1.4 (``make check-scan``)
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Length in 1.3 and 1.3.1
+     - Length
      - Output
-     - Change from 1.2
-   * - 0
+   * - 0 to 4, 6 to 9, 11 to 14
      - ``clk_core``
-     - 799
+     - 807
      - inverted
-     - none
-   * - 1 to 15
+   * - 5, 10 and 15
      - ``clk_core``
-     - 800
+     - 808
      - true
-     - none
    * - 16
      - ``clk_link``
-     - 672
+     - 664
      - true
-     - none
 
 ``reports/scan_chains.txt`` of the hand-off lists every chain with its shift simulation.
 
@@ -309,7 +298,7 @@ Power
 The grid ends in an M8 and M9 mesh, fed from the chip's bump sites on M9. The supply nets are ``VDD`` and
 ``VSS``. Each bump is modelled over its pad footprint.
 
-We ask for bump sites at a pitch of at most 32 um on each rail over the block, the same sites as for 1.1.
+Bump sites are requested at a pitch of at most 32 um on each rail over the block, the same sites as for 1.1.
 The pitch was first derived in *Trelleborg-ARLB design specification*, section Power grid and static IR
 drop, from the SRAMs' Liberty power at the highest reachable load of the sequence banks. Sign-off IR runs on
 the routed 1.2 block at 1.10 GHz measure it (``runs/ir_cases.rst``):
@@ -333,11 +322,11 @@ the routed 1.2 block at 1.10 GHz measure it (``runs/ir_cases.rst``):
 The sign-off configuration adds SRAM power per macro kind, so the reachable pattern (two banks at full rate,
 a third at 82%, five at 3.14 mW) cannot be given bank by bank, and the bound takes every bank at full rate.
 At 32 um that bound leaves 1.2 points of margin. At 50 um it fails at the foot of the east sequence column,
-where the lowest row of VSS bumps is 32 um away. We therefore keep the request at 32 um on each rail over
-the block. All three figures rest on the typical-only SRAM Liberty and are estimates.
+where the lowest row of VSS bumps is 32 um away. The request therefore stays at 32 um on each rail over the
+block. All three figures rest on the typical-only SRAM Liberty and are estimates.
 
-On the 1.3 and 1.3.1 layouts the workload case reads 1.29% on VDD at 87.5 mW in the recorded sign-off runs.
-The spares are tied and switch nothing, so the full-rate cases of 1.2 were not run again.
+On the 1.4 layout sign-off reads 87.4 mW and a worst static drop of 1.20% (8.42 mV), an estimate on the same
+SRAM views. The full-rate cases of ``runs/ir_cases.rst`` were not run on 1.4.
 
 The static drop inside the block is at most 3% per rail, measured from its bump sites down to the cells. The
 chip's own drop, from the supply to those bump sites, adds to it, so the chip budget must leave room for the
@@ -346,14 +335,13 @@ block's 3%.
 Hand-off views
 --------------
 
-``make handoff`` collects the views and reports of release 1.3.1 into ``build/handoff/arlb/``, from the
-ECO's final layout and its whole sign-off run, with a manifest that gives each file's size and SHA-256. It
-fails when a file is missing or empty, when the sign-off run judged another DEF or GDS, and when that run did
-not end in SIGNOFF PASS, or in SIGNOFF OPEN with every open item under a ``tool:`` row of ``tb/pending``.
-1.3.1 ends OPEN on one such row (section Sign-off status), and its manifest gives that verdict. ``make
-signoff`` runs it last. The LEF, pins and outline equal 1.2's, while the netlist, the SPEF, the timing
-models and the written SDC are those of the 1.3.1 layout. The views of earlier releases come from ``make
-signoff`` at their own commits. None of it is committed.
+``make handoff`` collects the views and reports of release 1.4 into ``build/handoff/arlb/``, from the final
+layout and its whole sign-off run, with a manifest that gives each file's size and SHA-256. It fails when a
+file is missing or empty, when the sign-off run judged another DEF or GDS, and when that run did not end in
+SIGNOFF PASS, or in SIGNOFF OPEN with every open item under a ``tool:`` row of ``tb/pending``. ``tb/pending``
+is empty, so only SIGNOFF PASS gives a hand-off. ``make signoff`` runs it last. The outline and pins are those
+of 1.3, and every view is written from the 1.4 layout. The views of earlier releases come from ``make
+signoff`` at their own commits, those of 1.3 and 1.3.1 at a9a750c. None of it is committed.
 
 .. list-table::
    :header-rows: 1
