@@ -204,7 +204,8 @@ closest to the window's end.
 
 The port registers take no useful skew and keep the block's common latency. The core tree has a BUFx24 root
 and upper levels, and a tree that comes out early gets delay buffers between its clock pin and its root,
-which bring it to 1.1's arrival (*Floorplan implementation*, section Clock tree).
+which bring it to 1.1's arrival (*Floorplan implementation*, section Clock tree). In 1.4 the link tree has one
+such buffer and the core tree none.
 
 The link budgets count from the mean arrival of ``clk_link`` at the block's link registers, so the chip must
 account for that insertion on the receive side as well.
@@ -394,6 +395,11 @@ The project's own scripts judge what the sign-off command does not measure:
 - ``scripts/scan_shift`` traces every chain of the final netlist back from its ``scan_out`` and shifts a
   pattern through all of them in the simulator.
 - ``scripts/clock_report.tcl`` measures insertion delay and skew at SS against the limits in *Clocks*.
+- ``scripts/reset_window.tcl`` times, on the final layout at SS, the path from ``rst_link_n`` through the
+  push gate to the write-side flops (setup included) and through the ready flops' clear to the ready pins,
+  which sign-off does not trace, against the 450 ps of *Resets*.
+- ``scripts/push_split`` proves on the RTL of each link FIFO that the next states of its write-side flops
+  with the push at 0 and at 1 differ in at most one bit, from every state.
 - ``scripts/vt_mix`` counts threshold voltages in the final DEF, and ``scripts/gds_slvt`` looks for SLVT
   cells in the GDS. Both fail on an SLVT cell and on an RVT share below 30%.
 - ``signoff/bump_sources.py`` writes the sign-off feed points from the M9 straps of the final DEF.
@@ -431,6 +437,13 @@ in that script.
    * - ``clock_report.tcl``
      - a copy of the script with a 20 ps skew limit, since the limits are set in the script
      - ``clock_report: FAIL clk_core flops skew 28.6 ps over 20 ps (...)``
+   * - ``reset_window.tcl``
+     - a copy of the script with a 100 ps window
+     - ``reset_window: FAIL the pushes close 286.2 ps after rst_link_n falls, over 100.0 ps``
+   * - ``push_split``
+     - a copy of the FIFO whose word enable also takes the push
+     - ``push_split: FAIL arlb_link_rx.u_cong_fifo: the next states with push 0 and 1 differ in more than one
+       flop bit, ...``
    * - ``vt_mix``
      - one ``INVx1_ASAP7_75t_R`` renamed to ``INVx1_ASAP7_75t_SL``
      - ``vt_mix: FAIL 1 SLVT cells, such as INVx1_ASAP7_75t_SL``
