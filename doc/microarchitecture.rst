@@ -71,7 +71,10 @@ Units and their boundaries
 
     Config write port (from the intake): ``cfg_entry_valid``, ``cfg_entry_path[2:0]``,
     ``cfg_entry_group[9:0]``, ``cfg_entry_data`` (``entry_t``), ``cfg_entry_ready``. Taken at an edge where valid
-    and ready are both high; from the next edge on it is in ``pending``.
+    and ready are both high; from the next edge on it is in ``pending``. The intake also reports the config
+    writes that it accepts (``config_accepted[1:0]``) and issues (``config_issued``), by which the writer
+    orders a config write against the notifications already in the FIFO (table writer notes, section Config
+    writes against older notifications).
 
     Configuration inputs: ``sweep_enable``, ``sweep_interval[15:0]``, ``stale_age[5:0]``,
     ``default_cost[7:0]``. Status outputs: ``init_done``, ``stat_cong_applied``, ``stat_cong_dropped``
@@ -86,7 +89,9 @@ Units and their boundaries
     The two crossing FIFOs (``arlb_cdc_fifo``, eight words of 64 bits each) and the link-side readies. Core side
     of the notification FIFO: the table writer sees every synchronized entry (for ``pending``) and pops the
     oldest. Core side of the acknowledgment FIFO: ``ack_valid``, ``ack_data`` (``ack_t``), ``ack_ready``.
-    Readies come from flops that a reset clears at once (see the interface's reset table).
+    Readies come from flops that a reset clears at once (see the interface's reset table), and ``rst_link_n``
+    also clears them from its pin through one gate and gates both pushes. A push changes one bit of the Gray
+    write pointer and no other write-side flop (table writer notes, sections Crossing FIFOs and Resets).
 
 ``arlb_intake``
     The eight-entry in-order queue, written up to two a cycle and read up to two a cycle, and the registered
