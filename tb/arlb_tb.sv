@@ -3309,10 +3309,17 @@ module arlb_tb;
     audit();
   endtask
 
+  // Words eight apart share a queue slot and always differ, so a word written over an unread one moves
+  // a count between STAT_CREDIT_UNDERFLOW and STAT_ACK_ERRORS. Word 9, which an overfilled queue writes
+  // over word 1, counts two errors, so no exchange in another slot can balance it.
+  function automatic logic [63:0] fill_ack(int k);
+    if (k == QUEUE_DEPTH + 1) return ack_word(1, 0, k, 1, 1, 7, 1 + k);
+    if ((k / QUEUE_DEPTH) % 2 == 1) return ack_word(1, 0, k, 1, 0, 0, 0);
+    return ack_word(0, 0, 0, 1, 1, k % PATHS, 1 + k);
+  endfunction
+
   // Both queues filled while the core initializes after a reset, with the stream starting in a
-  // different link cycle each time. Runs for message 0 with nothing outstanding count as errors,
-  // and credits underflow, so each acknowledgment counts once. Each notification has an entry of
-  // its own.
+  // different link cycle each time. Each notification has an entry of its own.
   task automatic init_fill(int rounds, int group_base);
     desc_rec r;
     int words;
@@ -3321,7 +3328,7 @@ module arlb_tb;
       delay_ps(j * link_period_ps);
       words = 3 * QUEUE_DEPTH;
       for (int k = 0; k < words; k++) begin
-        ack_q.push_back(ack_word(k % 2, 0, k, 1, k % 3 != 0, k % PATHS, 1 + k));
+        ack_q.push_back(fill_ack(k));
         note(group_base + k / PATHS, k % PATHS, 1 + k);
       end
       wait_ready();
@@ -3419,16 +3426,11 @@ module arlb_tb;
     crossing_report("core_reset", RESET_CORE);
     crossing_report("core_reset", RESET_BOTH);
 
-    // Both crossing queues filled while the core initializes its tables and windows. The words
-    // cycle through three kinds with distinct effects (erroneous run, underflowing credit, empty),
-    // so a word lost or taken twice shows in the statistics.
+    // Both crossing queues filled while the core initializes its tables and windows, so that a word
+    // lost, taken twice or written over another shows in the entries and statistics.
     core_reset();
     for (int k = 0; k < 20; k++) begin
-      case (k % 3)
-        0: ack_q.push_back(ack_word(1, 1000 + k, 0, 1, 0, 0, 0));
-        1: ack_q.push_back(ack_word(0, 0, 0, 1, 1, k % PATHS, 1 + k));
-        default: ack_q.push_back(ack_word(0, 0, 0, 1, 0, 0, 0));
-      endcase
+      ack_q.push_back(fill_ack(k));
       note(30 + k % 10, k % PATHS, 10 * k);
     end
     wait_ready();
