@@ -249,9 +249,8 @@ and S1 to S6 the cases of the second review, in the order of the design review p
      - each reset alone in mid-traffic, both together and overlapping, at the minimum lengths, with held
        transfers taken in the first cycle after each reset. ``rst_core_n`` alone and with ``rst_link_n``
        asserted in each cycle of the crossing of a notification and an acknowledgment, which must then
-       leave no trace. Both crossing
-       queues filled during the init sweep with words of distinct effect, so that a lost or repeated word
-       shows in the statistics.
+       leave no trace. Both crossing queues filled during the init sweep, the acknowledgment queue with
+       the words of section Acknowledgment fills.
      - R2, S6
    * - ``backpressure`` (seeds 1 and 2)
      - random back-pressure on lane 0 (seed 1) or lane 1 (seed 2) with stalls of up to 40 cycles,
@@ -437,7 +436,8 @@ Tests for the mutant survivors
 
 These tests were written for the survivors of the mutant draws on 1.0 and 1.1, and join existing runs.
 They went into the 1.0 bench and reached 1.1 through its patch, and since the fold they are in ``tb/`` with
-the rest. The table under Results names the test that catches each survivor.
+the rest. The init-fill acknowledgments of ``link_reset`` and ``core_reset`` were changed for a survivor of
+the sign-off draw on 1.4. The table under Results names the test that catches each survivor.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +475,11 @@ the rest. The table under Results names the test that catches each survivor.
        runs, credits for paths 6 and 7 and empty words. The in-flight counters are read exactly and the
        windows filled again. Three core resets, each followed by both streams during the init sweep.
      - R2
+   * - ``link_reset``, ``core_reset``
+     - init-fill acknowledgments in laps of eight that alternate between credits and runs, so that two
+       words of one queue slot always differ, and word 9 with two errors (section Acknowledgment fills).
+       The fills used to repeat runs, credits and empty words every two or three words.
+     - none
    * - ``backpressure`` (seeds 1 and 2)
      - both ``dec_ready`` held low until the block holds 44 descriptors (43 when fed single descriptors),
        then one output per lane at a time while a pair waits, the intake emptied two entries at a time, and
@@ -670,6 +675,69 @@ exactly 32 numbers, which a copy of the bench that put one fill route on group 3
 passed with seeds 1 to 20 at 0.952 and 0.909 ns. The same draws in ``window_race`` had counted a short fill
 as a window freed ahead of the request; every bank still had two real cases of each kind.
 
+Acknowledgment fills
+~~~~~~~~~~~~~~~~~~~~
+
+Once the sequence unit has initialized its windows, 128 cycles after a core reset ends (*Sequence unit*),
+it takes an acknowledgment every cycle, faster than the link delivers them. The acknowledgment queue
+therefore fills only during those 128 cycles. Every window is then empty and every in-flight counter is
+zero, and no route can come before ``desc_ready`` rises, about 130 cycles later. A run of a fill can only be
+an error and a credit can only underflow, so the words of a full queue show only in ``STAT_ACK_ERRORS`` and
+``STAT_CREDIT_UNDERFLOW``, and not in ``INFLIGHT`` or a window.
+
+The three fills of ``link_reset`` (24 words each) and the fill of ``core_reset`` (20 words) send the same
+acknowledgments. Word ``k`` shares its queue slot with words ``k - 8`` and ``k + 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+     - Counts in
+   * - 0 to 7, 16 to 23
+     - credit of ``k + 1`` bytes for path ``k mod 6``
+     - ``STAT_CREDIT_UNDERFLOW``
+   * - 8, 10 to 15
+     - run of message 0 from number ``k``, one number
+     - ``STAT_ACK_ERRORS``
+   * - 9
+     - the same run and a credit for path 7
+     - ``STAT_ACK_ERRORS``, twice
+
+Two words of one slot always differ. A word written over an unread word of its slot, or a slot read a
+second time in place of a word that was never written there, therefore moves one count from one of the two
+statistics to the other. The core side reads word 0 into its output register before the queue fills, so the
+full queue holds words 1 to 8, and a queue that takes one word too many writes word 9 over word 1. That
+exchange removes an underflow and adds two errors. Every exchange in another slot moves one count between
+the two, so no set of them can balance it.
+
+The earlier words let two exchanges balance. Mutant 15 of the sign-off draw on 1.4 holds bit 1 of the
+acknowledgment queue's read pointer, as the write side sees it through its synchronizer, at 1. The write
+side then sees read pointer 1 as 2, 0 as 3, 6 as 5 and 7 as 4, and the same eight higher. In every fill it
+takes ten words where the design takes nine and writes word 9 over word 1. While the queue drains after the
+init sweep it can also see 7 as 4, and a push then moves the write pointer without writing the
+slot, so word 4 is read a second time in place of word 12. With the earlier words the second exchange undid
+the first in every count (an underflow for an error and back in ``core_reset``, one underflow each way in
+``link_reset``). In sign-off's Verilator runs the counts matched after every fill, and the mutant survived.
+In the four-state simulator the first fill of ``link_reset`` had only the first exchange, and the run failed.
+
+With the new words, a copy of the RTL that ORs ``4'b0010`` into the synchronized read pointer of the
+acknowledgment queue (not the notification queue) fails ``link_reset`` after each of its three fills and
+``core_reset`` after its fill, in Verilator and in the four-state simulator at 0.870, 0.909 and 0.952 ns.
+The other ten runs pass on it at 0.909 ns. The first lines of ``link_reset`` in Verilator at 0.909 ns:
+
+.. code-block:: text
+
+   MISMATCH link_reset t=5688.593 ns: id=4200 serial=4199 kind=2 group/addr=0x00025 message=0 accepted at edge 6243, output edge 6257 lane 0: read of 0x00025: expected 0x00000009 got 0x0000000a
+   link_reset: after core reset 0, 8 notifications and 10 acknowledgments taken before the first fall, 24 and 24 in all
+   MISMATCH link_reset t=6271.262 ns: id=4237 serial=4236 kind=2 group/addr=0x00024 message=0 accepted at edge 6885, output edge 6898 lane 0: read of 0x00024: expected 0..8 got 9
+   MISMATCH link_reset t=6272.171 ns: id=4238 serial=4237 kind=2 group/addr=0x00025 message=0 accepted at edge 6885, output edge 6899 lane 0: read of 0x00025: expected 0x00000009 got 0x0000000b
+   MISMATCH link_reset t=6273.080 ns: id=4239 serial=4238 kind=2 group/addr=0x00026 message=0 accepted at edge 6887, output edge 6900 lane 0: read of 0x00026: expected 0x00000010 got 0x0000000f
+
+The first and third fills had both exchanges (one error too many), and the second only the one in slot 1
+(two errors too many, an underflow missing, and nine runs where at most eight can count). A copy whose
+acknowledgment queue alone has room for nine words also fails both runs in the four-state simulator.
+
 Results
 -------
 
@@ -689,6 +757,14 @@ catch is 101 of seed 3, in the table below. The table lists every survivor that 
 tests of the section above, and what each test now gives. ``scripts/mutant_trace`` compares every port at every core
 and link edge of all twelve runs with and without a mutant.
 
+On the 1.4 RTL the sign-off draw caught 28 of 30 and 19 of 20 in control logic with the earlier init-fill
+words. It left 32, 110 (the change of 111 on 1.0) and a new survivor, 15. The mutant check has not been run
+since the words changed. A bench built from the draw's mutated netlist, as ``scripts/mutant_trace`` builds
+it, fails ``link_reset`` and ``core_reset`` with mutant 15. With 32 and with 110 it passes all twelve runs,
+and every port equals the unmutated design's at every edge. The 1.4 draw names the unmutated top
+``rtl17.sv`` and adds ``arlb_metal_revision``, which the script does not yet take, so these traces come from
+a copy of the script with both changes. The draws with seeds 2 and 3 have not been made on 1.4.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 38 48
@@ -699,16 +775,24 @@ and link edge of all twelve runs with and without a mutant.
    * - sign-off, 26
      - acknowledgment queue: bit 2 of ``wr_pointer + 4'd1`` stuck at 0 in the room test of a push
        (``arlb_cdc_fifo``)
-     - survives. The changed bit matters only when a push fills the queue at read pointers 4 to 7 or 12
-       to 15, and the queue fills only during the init sweep, at read pointer 1. Ports equal in all runs.
+     - survives on 1.0 and 1.1. The changed bit matters only when a push fills the queue at read pointers
+       4 to 7 or 12 to 15, and the queue fills only during the init sweep, at read pointer 1. Ports equal
+       in all runs. On 1.4, where the sum also forms the next write pointer, it is caught by
+       ``backpressure`` with seed 1.
    * - sign-off, 32
      - lane 0: bit 0 of path 4's cost stuck at 1 in the compare with path 0 (``arlb_lane``)
      - survives. In an even tie both paths become winners, whose numbers ORed give 4, the right answer.
-       The cost bit tests in ``regmap`` reach the tie. Ports equal in all runs.
-   * - sign-off, 111
+       The cost bit tests in ``regmap`` reach the tie. Ports equal in all runs, on 1.4 too.
+   * - sign-off, 111 (110 on 1.4)
      - bank 1: load enable of ``p2_hit2`` stuck on (``arlb_seq``)
      - survives. The register is read only in the cycle after it loads in both designs. Ports equal in
-       all runs. ``window`` fails on a copy with ``p2_hit2`` held at 0.
+       all runs, on 1.4 too. ``window`` fails on a copy with ``p2_hit2`` held at 0.
+   * - sign-off on 1.4, 15
+     - acknowledgment queue: bit 1 of the read pointer's Gray code after the write side's synchronizer
+       stuck at 1 (``arlb_sync``)
+     - caught by ``link_reset`` and ``core_reset``, the init-fill statistics (section Acknowledgment
+       fills). With the earlier words it survived, because the two exchanges of words that it makes in a
+       fill balanced.
    * - seed 2, 0
      - lane 0: group compare of a pending slot stuck at 0 (``arlb_forward``)
      - caught by ``visibility``, forwarding from slot 8
@@ -802,6 +886,8 @@ What is not checked
   core side reads one acknowledgment a cycle, faster than the link can deliver, so the queue fills only
   during the init sweep, after one word has been read. The notification queue is seen full at all sixteen
   read positions, because the table writer is slower than the link.
+- An exchange of two acknowledgments of one kind in a queue filled during the init sweep, and exchanges
+  outside slot 1 that balance. Those words can show only in two statistics (section Acknowledgment fills).
 
 Running
 -------
