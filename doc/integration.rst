@@ -326,7 +326,7 @@ At 32 um that bound leaves 1.2 points of margin. At 50 um it fails at the foot o
 where the lowest row of VSS bumps is 32 um away. The request therefore stays at 32 um on each rail over the
 block. All three figures rest on the typical-only SRAM Liberty and are estimates.
 
-On the 1.4 layout sign-off reads 87.4 mW and a worst static drop of 1.20% (8.42 mV), an estimate on the same
+On the 1.4 layout sign-off reads 87.4 mW and a worst static drop of 1.20% on VDD (8.42 mV) and 0.73% on VSS, an estimate on the same
 SRAM views. The full-rate cases of ``runs/ir_cases.rst`` were not run on 1.4.
 
 The static drop inside the block is at most 3% per rail, measured from its bump sites down to the cells. The
@@ -482,22 +482,18 @@ the GDS to the same 30% floor as ``vt_mix`` holds the DEF.
 Sign-off status
 ---------------
 
-Release 1.3 passes its whole sign-off run at 0.909 ns in both modes at every corner, recorded from a clean
-clone of c67af77 (``runs/signoff/release1_3_record.txt``), and every own script passes on its layout. In
-the same ``make signoff`` release 1.3.1 passes every check but one item: sign-off's frozen ``layer/M1``
-takes the change's V1 vias (nine new and six gone, by place) as M1 shapes, although their M1 enclosures lie inside the cells' M1
-pins and the merged M1 mask is unchanged (``scripts/mask_compare``). That item stands open as a ``tool:``
-row, so **1.3.1 is not signed off**. With the release bars (``make signoff SIGNOFF_ARGS=--release`` from a
-clean clone of a9a750c, ``runs/signoff/release1_3_release.txt``) 1.3 passed again, and 1.3.1 ended SIGNOFF
-FAIL on that item alone, since those bars admit nothing open. Release 1.2 (0082713) stays the signed-off
-block at 1.10 GHz, and 1.3 is the signed-off base for metal changes. Releases 1.0 and 1.1 passed theirs at 0.952 ns
-(records in ``runs/signoff/``).
+Release 1.4 passes its whole sign-off run at 0.909 ns in both modes at every corner, recorded from a clean
+clone of d661861 (``runs/signoff/release1_4_record.txt``), and every own script passes on its layout. The
+release bars were not run on 1.4. Releases 1.0 to 1.3 passed theirs at their own commits (records in
+``runs/signoff/``), and release 1.3.1 was not signed off.
 
 Three margins are small or rest on estimates:
 
-- Every SRAM path is timed with the typical-only views and a 10% derate. Setup at SS has 19.6 ps and hold
-  at FF 6.4 ps at sign-off (1.2: 24.1 and 6.8 ps). Flat timing at the chip level can read hold inside a
-  block a few ps worse than the block alone does, and 6.4 ps leaves little room for that.
-- The ``clk_link`` port registers arrive 9.2 ps after 1.1's at FF, and sign-off's budget reference is 9.8 ps
-  after 1.1's there, inside the 10 ps that the chip's balance allows by little.
-- The ``clk_core`` port registers arrive 8.2 ps after 1.1's at SS and 5.7 ps at FF.
+- Every SRAM path is timed with the typical-only views and a 10% derate. Setup at SS has 15.3 ps and hold
+  at FF 5.1 ps at sign-off (1.3: 19.6 and 6.4 ps). Flat timing at the chip level can read hold inside a
+  block a few ps worse than the block alone does, and 5.1 ps leaves little room for that.
+- The ``clk_core`` port registers arrive 7.8 ps after 1.1's at SS and 6.3 ps at FF, and the ``clk_link``
+  ones 2.3 and 7.6 ps, inside the 10 ps that the chip's balance allows. The core tree's mean moved by up
+  to 16 ps with the tree's slew aim (``runs/release1_4.rst``).
+- The 450 ps after ``rst_link_n`` falls rests on the flow's extraction for the ready clear, which sign-off
+  does not trace (section Resets).

@@ -361,7 +361,8 @@ row 0 after a core reset, and the first step comes one interval after ``desc_rea
 case the model allowed 64 cycles of slack on a sweep step, so a reset interval a few cycles off passed
 every run.
 
-The 1.3.1 patch (``eco/sweep_interval/tb.patch``) changes only the 1.3 model's two constants,
+The 1.3.1 patch (``eco/sweep_interval/tb.patch``, which applies at a9a750c only) changes only the 1.3 model's
+two constants,
 ``REVISION`` to ``0x00001301`` and the ``SWEEP_INTERVAL`` reset value to 268. On the 1.3 RTL the
 patched bench fails ``regmap``, ``sweep`` and both ``backpressure`` runs, which read ``SWEEP_INTERVAL`` at
 random. A copy of the 1.3 RTL with ``0x0000F`` writable failed ``regmap``, and one with a sweep step one
