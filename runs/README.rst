@@ -157,6 +157,32 @@ Runs
      - 1.3's
      - 0
      - 10,435
+   * - 1.4 RTL with 300 ps reset bounds from the mean arrival at SDC read, 50 ps slew aim
+       (``release1_4.rst``)
+     - route
+     - -89.9 (the reset bound)
+     - -711.8
+     - +9.5 (FF)
+     - not read
+     - 0
+     - not read
+   * - 1.4 with the reset gate at the ready ports, 52 ps slew aim
+     - final and GDS
+     - +6.2 (sign-off +10.6); sign-off sdc failed the 909 ps limit on set_max_delay
+     - 0
+     - +7.5 (FF)
+     - not read
+     - 0
+     - 10,651
+   * - 1.4 with the ready flops cleared from ``rst_link_n``, flow-timed ready clear, 52 ps slew aim (release 1.4
+       layout)
+     - final and GDS
+     - +14.2 (sign-off +15.3)
+     - 0
+     - +5.1 (FF; sign-off +5.1)
+     - 0
+     - 0
+     - 10,598
 
 The first placed runs missed the clock inside the sequence unit (about 30 gate levels from the stage-3
 result flags into the queue counters). Setup repair after placement took the worst slack to -24.2 ps, and
@@ -290,6 +316,28 @@ Sign-off runs
        frozen ``layer/M1`` alone (28 checks passed), which stopped the run before its own scripts; those
        then passed; 2 hours 5 minutes
      - ``signoff/release1_3_release.txt``
+   * - 1.4 ``--only slack`` on the layout with the reset gate at the ready ports
+     - 6_final of that layout
+     - slack passed (48 items, setup +10.6 ps); the whole set then failed sdc on the 909 ps limit of
+       set_max_delay (1.529 and 4.969 ns)
+     - ``release1_4.rst``
+   * - 1.4 ``--only`` every check but bench, coverage, mutants, gate-level runs and DRC
+     - 1.4 6_final, DEF md5 ``4978c342...``
+     - all 21 passed
+     - ``release1_4.rst``
+   * - 1.4 ``--only design,bench,coverage,mutants,gatesim,goals``
+     - the same DEF
+     - all passed but goals, which needs the layout's figures that such a run does not make; 28 of 30 and 19 of
+       20 mutants (survivor 15 since caught by a bench change)
+     - ``release1_4.rst``
+   * - 1.4 ``make signoff`` with ``--record``, from a clean clone of d661861
+     - the same DEF, rebuilt byte for byte
+     - SIGNOFF PASS (27 checks), every own script passed, hand-off written; 60.5 minutes
+     - ``signoff/release1_4_record.txt``, ``signoff.csv``, ``handoff_1_4/``
+   * - 1.4 ``--only drc`` with seeds 2 to 13
+     - the same DEF
+     - PASS each
+     - ``release1_4.rst``
 
 The macro clock pins first hung on buffers of the leaf buffers' size (BUFx4). A macro clock pin loads about
 20 fF, so that buffer took 77 ps with an 84 ps slew, and the macros arrived up to 47 ps after the flops'
@@ -327,5 +375,9 @@ spares in use and the changed nets, and ``eco_1_3_1_wires.png`` the changed wiri
 sweep-interval-picture`` from the DEF of md5 ``20710f31...``. ``spare_cells.rst`` records the spares and
 the clock tree of 1.3, ``release1_3.rst`` the metal change, and ``handoff_1_3_1/`` holds the manifest and
 reports of the 1.3.1 hand-off from the recorded run. ``drc_windows.rst`` records the DRC seed runs of both
-layouts and where the unchecked windows lie, and ``drc_windows_seeds1_10.txt`` holds the map of seeds 1 to 10,
-whose run folders were not kept.
+layouts of 1.3 and 1.3.1 and where the unchecked windows lie, and ``drc_windows_seeds1_10.txt`` holds the map
+of seeds 1 to 10, whose run folders were not kept. ``release1_4.rst`` records the two faults mended in 1.4,
+the reset window, the clock tree and the sign-off of 1.4, whose hand-off manifest and reports are in
+``handoff_1_4/``. ``routed_1_4.png`` and ``routed_1_4_small.png`` show the routed 1.4 layout (DEF md5
+``4978c342...``), drawn by ``make routed-picture``. ``make sweep-interval-picture`` and the other 1.3.1
+targets run at a9a750c.
